@@ -541,7 +541,7 @@ Modes
      - 1.0 ns
      - 4.0 ns
      - 20 ns
-     - BIST select 1, ``scan_en`` 0
+     - BIST select 1, test mode 0, ``scan_en`` 0
 
 At-speed test is launch-on-capture (the at-speed test reference, section 3.2, Broadside).
 After the last shift, ``scan_en`` falls and settles during a dead cycle of one full shift

@@ -4,9 +4,11 @@ set ctrl_period 4000
 source flow/sdc/clocks.sdc
 
 # The macros belong to the BIST controller. Its select flop has only an inverted output
-# (QN), so QN low holds the select high.
+# (QN), so QN low holds the select high. The TAP's instructions are exclusive, so test mode
+# is off while BIST runs (QN high).
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_pins u_mbist.selected/QN]
+set_case_analysis 1 [get_pins test_mode/QN]
 
 source flow/sdc/ports.sdc
 source flow/sdc/scan_idle.sdc
