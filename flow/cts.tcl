@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
 set macro_buffers {}
 foreach pin $macro_pins {
   set index [llength $macro_buffers]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] macro_clock_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] macro_clock_buffer_$index]
   set net [odb::dbNet_create $block macro_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net

@@ -109,9 +109,16 @@ proc stitch_scan_chains {chain_count band_height} {
     set last [expr {($chain + 1) * $total / $chain_count - 1}]
     set members [lrange $order $first $last]
 
-    # A chain must not end on a synchronizer's first stage, which would reach scan_out.
-    if {[regexp {\.meta} [[lindex $members end 0] getName]]} {
-      set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+    # A synchronizer's first stage must feed only its second stage and scan flops' SI pins,
+    # so it may neither end a chain (scan_out) nor come just before a lockup latch. Such a
+    # stage swaps places with the flop ahead of it, which shares its clock.
+    for {set index 1} {$index < [llength $members]} {incr index} {
+      set next_source [lindex $members $index+1 1]
+      set source [lindex $members $index 1]
+      if {$next_source eq $source || [lindex $members $index-1 1] ne $source} continue
+      if {[regexp {\.meta} [[lindex $members $index 0] getName]]} {
+        set members [lreplace $members $index-1 $index [lindex $members $index] [lindex $members $index-1]]
+      }
     }
 
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
