@@ -12,7 +12,8 @@ export BUILD THREADS PLATFORM_DIR LIB_CACHE RTL_FILES
 export TMPDIR ?= /tmp
 export TERM ?= xterm
 
-SDC := $(wildcard flow/sdc/*.sdc)
+# The layout stages read only the functional constraints; the other modes are for checks.
+SDC := flow/sdc/func.sdc flow/sdc/clocks.sdc flow/sdc/ports.sdc flow/sdc/scan_idle.sdc flow/sdc/crossings.sdc
 MODES := func shift capture bist
 
 .PHONY: synth floorplan pdn global_place place cts route final check-floorplan check-modes ci-flow clean FORCE

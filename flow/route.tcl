@@ -5,10 +5,8 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
 
-# Setup after the tree decides whether detailed routing is worth starting.
 estimate_parasitics -placement
 set setup_wns [sta::worst_slack -max -corner slow]
-set setup_limit -50.0
 
 # Global route
 # M2 and M3 lose most of their capacity to pin access and the macros' channels, and the
@@ -32,15 +30,56 @@ set report [open $build/route.rpt w]
 puts $report [format "setup_wns_slow_cts %.1f" $setup_wns]
 puts $report "global_route_overflow_cells $overflow"
 
-# timing on the global routes
+# Repair on the global routes
+# Long nets lose up to 300 ps at SS once their real layers and detours are known, so slew,
+# setup and hold are repaired again here. Hold repair runs with scan_en free and then held
+# low, as after the tree.
+set setup_global_wns ""
 if {$routed} {
   estimate_parasitics -global_routing
   puts $report [format "setup_wns_slow_global %.1f" [sta::worst_slack -max -corner slow]]
   puts $report [format "setup_tns_slow_global %.1f" [sta::total_negative_slack -max -corner slow]]
   puts $report [format "hold_wns_fast_global %.1f" [sta::worst_slack -min -corner fast]]
+  flush $report
+
+  repair_design -slew_margin 10 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
+
+  estimate_parasitics -global_routing
+  repair_timing -setup -skip_pin_swap -max_passes 10
+  unset_case_analysis [get_ports scan_en]
+  unset_dont_use {HB*xp67_ASAP7_75t_*}
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+  set_dont_use {HB*xp67_ASAP7_75t_*}
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
+
+  set overflow 0
+  if {[file exists $congestion]} {
+    set file [open $congestion]
+    set overflow [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+  }
+  estimate_parasitics -global_routing
+  set setup_global_wns [sta::worst_slack -max -corner slow]
+  puts $report "global_route_overflow_cells_repaired $overflow"
+  puts $report [format "setup_wns_slow_repaired %.1f" $setup_global_wns]
+  puts $report [format "setup_tns_slow_repaired %.1f" [sta::total_negative_slack -max -corner slow]]
+  puts $report [format "hold_wns_fast_repaired %.1f" [sta::worst_slack -min -corner fast]]
+  unset_case_analysis [get_ports scan_en]
+  puts $report [format "hold_wns_fast_scan_en_free_repaired %.1f" [sta::worst_slack -min -corner fast]]
+  set_case_analysis 0 [get_ports scan_en]
+  report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $build/route_global_paths.rpt
 }
 
-if {!$routed || $overflow > 0 || $setup_wns <= $setup_limit} {
+# Detailed routing starts only with setup within 50 ps on the repaired global routes.
+set setup_limit -50.0
+if {!$routed || $overflow > 0 || $setup_global_wns <= $setup_limit} {
   puts $report "detailed_route not started"
   if {!$routed} {
     puts $report "global_route: $message"
@@ -52,6 +91,7 @@ if {!$routed || $overflow > 0 || $setup_wns <= $setup_limit} {
 }
 
 flush $report
+write_db $build/route_global.odb
 
 # ASAP7 has neither antenna rules nor a diode cell, so the check stands in for repair.
 check_antennas -report_file $build/route_antennas.rpt
