@@ -16,7 +16,7 @@ export TERM ?= xterm
 SDC := flow/sdc/func.sdc flow/sdc/clocks.sdc flow/sdc/ports.sdc flow/sdc/scan_idle.sdc flow/sdc/crossings.sdc
 MODES := func shift capture bist
 
-.PHONY: synth floorplan pdn global_place place cts route final check-floorplan check-modes ci-flow clean FORCE
+.PHONY: synth floorplan pdn global_place place cts route final bumps check-floorplan check-modes ci-flow clean FORCE
 FORCE:
 
 synth: $(BUILD)/synth.v
@@ -110,6 +110,10 @@ $(BUILD)/route.odb: $(BUILD)/route.sum
 $(BUILD)/cts.png: $(BUILD)/cts.odb flow/cts_image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/cts_image.tcl > $(BUILD)/cts_image.log 2>&1
 
+# bump feed points for sign-off, committed as signoff/bumps.toml; remake after a grid change
+bumps: $(BUILD)/pdn.odb
+	$(OPENROAD) flow/bumps.tcl > $(BUILD)/bumps.log 2>&1 || { tail -n 20 $(BUILD)/bumps.log; exit 1; }
+
 # final database, netlist and GDS
 $(BUILD)/final.sum: $(BUILD)/route.odb FORCE
 	$(call stamp,$(BUILD)/route.odb flow/final.tcl flow/stream_gds.py flow/setup.tcl,)
@@ -156,3 +160,14 @@ early: $(BUILD)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 ci: model-check function-check reset-check ci-flow early
+
+# sign-off: every stage to GDS, the project's own checks on the final layout, then the command
+.PHONY: signoff
+signoff: $(BUILD)/final.gds
+	@status=0; \
+	python3 scripts/check_floorplan.py $(BUILD)/floorplan.facts $(BUILD)/global_place.facts || status=1; \
+	python3 scripts/check_targets.py $(BUILD)/final.odb --report $(BUILD)/checks/targets.rpt || status=1; \
+	python3 scripts/scan_shift_sim.py $(BUILD)/final.v --work $(BUILD)/checks/scan_shift || status=1; \
+	python3 scripts/reset_xcheck.py --work $(BUILD)/checks/reset_xcheck || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status

@@ -84,3 +84,10 @@ reason = "request and acknowledge toggles of the register port, the BIST run lev
 scheme = "qualified"
 from = ["req_addr", "req_we", "req_wdata", "rsp_rdata"]
 reason = "held still while their toggle crosses, and taken only on the synchronized toggle's edge"
+
+# scan, stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL declares the scan ports with scan_out tied low; the chains and lockup latches are stitched after global placement"
