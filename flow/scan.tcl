@@ -111,13 +111,19 @@ proc stitch_scan_chains {chain_count band_height} {
 
     # A synchronizer's first stage must feed only its second stage and scan flops' SI pins,
     # so it may neither end a chain (scan_out) nor come just before a lockup latch. Such a
-    # stage swaps places with the flop ahead of it, which shares its clock.
-    for {set index 1} {$index < [llength $members]} {incr index} {
-      set next_source [lindex $members $index+1 1]
-      set source [lindex $members $index 1]
-      if {$next_source eq $source || [lindex $members $index-1 1] ne $source} continue
-      if {[regexp {\.meta} [[lindex $members $index 0] getName]]} {
-        set members [lreplace $members $index-1 $index [lindex $members $index] [lindex $members $index-1]]
+    # stage swaps places with the nearest flop ahead of it that shares its clock and is not
+    # a first stage itself.
+    for {set index 0} {$index < [llength $members]} {incr index} {
+      lassign [lindex $members $index] inst source
+      if {[lindex $members $index+1 1] eq $source || ![regexp {\.meta} [$inst getName]]} continue
+      for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+        lassign [lindex $members $other] other_inst other_source
+        if {$other_source eq $source && [lindex $members $other+1 1] eq $source
+            && ![regexp {\.meta} [$other_inst getName]]} {
+          set members [lreplace $members $other $other [lindex $members $index]]
+          set members [lreplace $members $index $index [list $other_inst $other_source]]
+          break
+        }
       }
     }
 
