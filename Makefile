@@ -161,9 +161,20 @@ early: $(BUILD)/global_place.odb
 
 ci: model-check function-check reset-check ci-flow early
 
+# hand-off views: LEF, netlist, SDC and pin order, then Liberty and SPEF in one session a corner
+VIEWS := $(BUILD)/views
+.PHONY: views
+views: $(VIEWS)/siit_pipe.lef $(VIEWS)/siit_pipe_slow.lib $(VIEWS)/siit_pipe_fast.lib
+
+$(VIEWS)/siit_pipe.lef: $(BUILD)/final.odb flow/views.tcl flow/setup.tcl $(SDC)
+	CORNER=none $(OPENROAD) flow/views.tcl > $(BUILD)/views_none.log 2>&1 || { tail -n 20 $(BUILD)/views_none.log; exit 1; }
+
+$(VIEWS)/siit_pipe_%.lib: $(BUILD)/final.odb flow/views.tcl $(SDC)
+	CORNER=$* $(OPENROAD) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || { tail -n 20 $(BUILD)/views_$*.log; exit 1; }
+
 # sign-off: every stage to GDS, the project's own checks on the final layout, then the command
 .PHONY: signoff
-signoff: $(BUILD)/final.gds
+signoff: $(BUILD)/final.gds views
 	@status=0; \
 	python3 scripts/check_floorplan.py $(BUILD)/floorplan.facts $(BUILD)/global_place.facts || status=1; \
 	python3 scripts/check_targets.py $(BUILD)/final.odb --report $(BUILD)/checks/targets.rpt || status=1; \
