@@ -16,7 +16,7 @@ export TERM ?= xterm
 SDC := flow/sdc/func.sdc flow/sdc/clocks.sdc flow/sdc/ports.sdc flow/sdc/scan_idle.sdc flow/sdc/crossings.sdc
 MODES := func shift capture bist
 
-.PHONY: synth floorplan pdn global_place place cts route final bumps check-floorplan check-modes ci-flow clean FORCE
+.PHONY: synth floorplan pdn global_place place cts route eco final bumps check-floorplan check-modes ci-flow clean FORCE
 FORCE:
 
 synth: $(BUILD)/synth.v
@@ -26,6 +26,7 @@ global_place: $(BUILD)/global_place.odb
 place: $(BUILD)/place.odb $(BUILD)/place.png
 cts: $(BUILD)/cts.odb $(BUILD)/cts.png
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.gds
 
 # $(call stamp,files,settings): hash of the files' content and the settings' text
@@ -114,9 +115,17 @@ $(BUILD)/cts.png: $(BUILD)/cts.odb flow/cts_image.tcl
 bumps: $(BUILD)/pdn.odb
 	$(OPENROAD) flow/bumps.tcl > $(BUILD)/bumps.log 2>&1 || { tail -n 20 $(BUILD)/bumps.log; exit 1; }
 
+# ECO on the routed database: hold in shift mode, which also holds the capture and BIST paths
+$(BUILD)/eco.sum: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.odb flow/eco.tcl flow/setup.tcl flow/sdc/shift.sdc $(SDC),)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.sum
+	ECO_MODE=shift ECO_IN=$(BUILD)/route.odb ECO_OUT=$@ $(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -n 20 $(BUILD)/eco.log; exit 1; }
+	@cat $(BUILD)/eco_shift.rpt
+
 # final database, netlist and GDS
-$(BUILD)/final.sum: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb flow/final.tcl flow/stream_gds.py flow/setup.tcl,)
+$(BUILD)/final.sum: $(BUILD)/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco.odb flow/final.tcl flow/stream_gds.py flow/setup.tcl,)
 
 $(BUILD)/final.odb: $(BUILD)/final.sum
 	$(OPENROAD) flow/final.tcl > $(BUILD)/final.log 2>&1 || { tail -n 20 $(BUILD)/final.log; exit 1; }

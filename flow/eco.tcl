@@ -1,0 +1,82 @@
+# ECO on the routed design: the last hold and setup misses, repaired in place
+set build $::env(BUILD)
+set mode $::env(ECO_MODE)
+read_db $::env(ECO_IN)
+source flow/setup.tcl
+set block [ord::get_db_block]
+
+# Parasitics from the routed wires
+define_process_corner -ext_model_index 0 rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_thread_count $::env(THREADS)
+
+# Shift mode leaves test mode on and scan_en and the BIST select free, so its hold checks
+# hold every path of capture and bist as well; func is repaired for setup.
+set ::clock_tree_built 1
+read_sdc flow/sdc/$mode.sdc
+
+set report [open $build/eco_$mode.rpt w]
+puts $report [format "setup_wns_slow_before %.1f" [sta::worst_slack -max -corner slow]]
+puts $report [format "hold_wns_fast_before %.1f" [sta::worst_slack -min -corner fast]]
+puts $report [format "hold_wns_slow_before %.1f" [sta::worst_slack -min -corner slow]]
+
+foreach inst [$block getInsts] {
+  set start([$inst getName]) [$inst getLocation]
+}
+
+# Repair
+remove_fillers
+global_route -start_incremental
+if {$mode eq "func"} {
+  repair_timing -setup -skip_pin_swap -max_passes 10
+}
+unset_dont_use {HB*xp67_ASAP7_75t_*}
+repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+set_dont_use {HB*xp67_ASAP7_75t_*}
+detailed_placement
+
+# New and moved cells lose the wires of every net on their pins, so the router takes them
+# afresh.
+set changed 0
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists start($name)] && $start($name) eq [$inst getLocation]} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+puts $report "cells_changed $changed"
+puts $report "nets_rerouted [dict size $nets]"
+flush $report
+
+detailed_route -output_drc $build/eco_${mode}_drc.rpt -droute_end_iter 64
+set violations 0
+if {[file exists $build/eco_${mode}_drc.rpt]} {
+  set file [open $build/eco_${mode}_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+}
+puts $report "router_violations $violations"
+
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+puts $report [format "setup_wns_slow_after %.1f" [sta::worst_slack -max -corner slow]]
+puts $report [format "hold_wns_fast_after %.1f" [sta::worst_slack -min -corner fast]]
+puts $report [format "hold_wns_slow_after %.1f" [sta::worst_slack -min -corner slow]]
+close $report
+
+write_db $::env(ECO_OUT)
