@@ -1,0 +1,77 @@
+Routing at window 144
+=====================
+
+Two runs of ``make route`` on the window-144 clock tree, the first with 8 threads and the
+second with 12.
+
+First run: global routing without repair
+----------------------------------------
+
+Global routing finished with no overflowing cell, but timing on the global routes read far
+worse than the tree's placement estimate::
+
+   setup_wns_slow_cts 2.7
+   global_route_overflow_cells 0
+   setup_wns_slow_global -282.6
+   setup_tns_slow_global -4606.3
+   hold_wns_fast_global -6.8
+
+The worst paths were long nets that the placement estimate had underrated. A table read to
+``rsp_rdata[5]`` crossed the die behind a ``BUFx2`` that drove 48 fF with a 313 ps slew, and
+the enable of a table clock gate came from the core reset synchronizer through three wire
+buffers. Detailed routing had started, and it was stopped, since its layout would have been
+some 280 ps short. Sign-off's crossings check on that tree also found chain 0 running from the
+first stage of the acknowledge synchronizer into its lockup latch, so the first stage fed a
+latch as well as its second stage. The scan order now moves such a stage back past the flops
+of its clock, and the rerun started from global placement.
+
+Second run: repair on the global routes
+---------------------------------------
+
+The stage now repairs slew, setup and hold on the global routes, rerouting incrementally after
+each step, and starts detailed routing only once setup there is within 50 ps. From
+``route.rpt``::
+
+   setup_wns_slow_global -143.6
+   setup_tns_slow_global -1939.9
+   hold_wns_fast_global -8.4
+   global_route_overflow_cells_repaired 0
+   setup_wns_slow_repaired -1.1
+   setup_tns_slow_repaired -1.9
+   hold_wns_fast_repaired 5.5
+   hold_wns_fast_scan_en_free_repaired -26.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (func, global routes)
+     - before repair
+     - after repair
+   * - setup WNS / TNS at SS
+     - -143.6 / -1,939.9 ps
+     - -1.1 / -1.9 ps
+   * - hold WNS at FF
+     - -8.4 ps
+     - +5.5 ps
+   * - hold WNS at FF, ``scan_en`` free
+     -
+     - -26.1 ps
+   * - overflowing cells
+     - 0
+     - 0
+
+Repair buffered 407 nets for slew (928 buffers), resized 129 cells and added 30 buffers for
+setup, and added 74 hold buffers. With ``scan_en`` free the worst hold miss, -55.8 ps at
+``u_table_access.u_counters.high[5][12]/SE``, could not be repaired in ``func``, whose 1.0 ns
+period leaves the enable no setup room. It belongs to ``shift``, which the ECO stage repairs
+on the routed database with the shift constraints.
+
+``scripts/check_targets.py`` on the repaired global-route database::
+
+   PASS check_targets: SLVT 0.5% of instances (at most 35%); hold buffers 2.53% of cell area,
+   3299 named hold* (under 8%); utilization 56.8%
+
+Sign-off's netlist checks on the same database (``--only size,structure,crossings,equiv,rtl,gatesim``
+with ``stage = route_global``) all passed: equivalence with the synthesized netlist and with
+the RTL (scan_en held low), the gate-level bench on both netlists from random and all-ones
+starts (18 of 18), and every crossing with its listed scheme.
