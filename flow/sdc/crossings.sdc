@@ -6,9 +6,8 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]
 
-# The TAP's test-mode bit also bypasses the register port's reset synchronizer.
-set_max_delay $ctrl_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_ctrl]
-set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_ctrl]
+# Nothing passes from tck to clk_ctrl: the test-mode bit, which bypasses the register port's
+# reset synchronizer, is held by case analysis in every mode.
 
 # Between the register port and the core, the toggle handshakes pass two-flop synchronizers
 # and the address, data and read data stay still while their toggle crosses, so one core
