@@ -556,8 +556,8 @@ All registers of ``clk_core`` and ``clk_ctrl`` are scan flops (``SDFH*``, QN out
 chains invert) in 24 chains whose lengths lie within 2% of each other, stitched by placement.
 A ``DLLx1`` lockup latch goes wherever a chain passes from one clock to the other. The TAP and
 the two stages of each reset synchronizer are the only registers left out. No chain ends on a
-synchronizer's first stage. Clock gates are ``ICGx1`` behind the ``clock_gate`` wrapper, with
-``SE`` on ``scan_en``.
+synchronizer's first stage, and none passes from one into a lockup latch. Clock gates are
+``ICGx1`` behind the ``clock_gate`` wrapper, with ``SE`` on ``scan_en``.
 
 The TAP has a 4-bit instruction register. There is no boundary-scan register, since the block
 has no pads.
