@@ -61,3 +61,21 @@ SS, hold at FF with ideal clocks), in ps. Overflow is the global placer's final 
      - not routed
      - 13,141
      - ``cts_window144.rst``
+   * - window 144, global route, no repair
+     - detailed route, stopped
+     - -282.6
+     - -4,606.3
+     - -6.8
+     - 0 (global route)
+     - not routed
+     - not kept
+     - ``route_window144.rst``
+   * - window 144, repair on the global routes
+     - detailed route
+     - -1.1
+     - -1.9
+     - 5.5
+     - 0 (global route)
+     - see the record
+     - not kept
+     - ``route_window144.rst``
