@@ -9,14 +9,20 @@ BIST and a TAP.
 
 ![placed layout](runs/place.png)
 
-The design is **not signed off**. It is placed on its designed floorplan with setup met after
-placement and after the clock tree in `func`; detailed routing, GDS and the sign-off run are
-still to come. The specification is `doc/spec.rst`, the ports and
-registers are in `doc/interface.rst`, and the review table is `doc/design_review.rst`.
+The design is **not signed off**. It is placed, clock-tree built and globally routed on its
+designed floorplan, with setup within 1.1 ps and hold met at FF in `func` on the repaired
+global routes, and its netlist passes equivalence, gate simulation and the crossings check.
+Detailed routing, the ECO, GDS and the full sign-off run are still to come. The
+specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
+chip team's notes are in `doc/integration.rst`, and the review table is
+`doc/design_review.rst`.
+
+**RTL freeze.** The RTL is frozen at commit 32c83b5. After it, an RTL change needs a reason
+from a report, a review row or a failing test.
 
 ## Targets and results
 
-Figures come from the RTL of commit 32c83b5, the flow of commit 188cbf9 and the runs named in
+Figures come from the RTL of commit 32c83b5, the flow of commit 6dcfa6c and the runs named in
 the last column.
 
 | target | limit | measured | run |
@@ -25,40 +31,39 @@ the last column.
 | latency, first beat in to first beat out | at most 24 cycles | 20 on every frame, spread 0 | bench, every run |
 | memory BIST through the TAP | pass on all 12 macros within 50,000 cycles | pass, 2,567 cycles from BIST_RUN to done | bench `bist`, `bist_fail` |
 | header window | 144 to 192 bytes | 144 bytes | `runs/place_window160.rst` |
-| placed instances | about 50,000 (estimate) | 80,754; no accepted window comes near 50,000 | `runs/place_window144.rst` |
-| starting utilization | 50% | 50.7% at the floorplan, 54.1% after repair | `runs/place_window144.rst` |
+| placed instances | about 50,000 (estimate) | 80,754 after placement; no accepted window comes near 50,000 | `runs/place_window144.rst` |
+| starting utilization | 50% | 50.7% at the floorplan, 56.8% after repair on the global routes | `runs/route_window144.rst` |
+| scan chains | 24, lengths within 2% | 24 of 773 to 775 flops (0.26%), two lockup latches where chain 0 passes into and out of clk_ctrl | `scan_chains.txt` of the second routing run |
 | scan shift simulation | no bit lost in any chain | 24 of 24 chains intact on the placed netlist | `runs/checks.rst` |
-| scan chains | 24, lengths within 2% | 24 of 773 to 774 flops (0.13%), two lockup latches where chain 0 passes into and out of clk_ctrl | `runs/place_window144.rst` |
-| SLVT share | at most 35% of instances | 0.2% | `runs/place_window144.rst` |
-| setup at SS, func, after placement | WNS no worse than -50 ps | +0.4 ps, TNS 0 (ideal clocks) | `runs/place_window144.rst` |
-| func after the clock tree | setup at SS, hold at FF | setup +2.7 ps, hold +9.3 ps (placement parasitics) | `runs/cts_window144.rst` |
+| SLVT share | at most 35% of instances | 0.5% | `runs/route_window144.rst` |
+| hold buffers | under 8% of cell area | 2.53% | `runs/route_window144.rst` |
+| setup at SS, func | met | -1.1 ps WNS, -1.9 ps TNS on the repaired global routes | `runs/route_window144.rst` |
+| hold at FF, func | met | +5.5 ps on the repaired global routes | `runs/route_window144.rst` |
+| hold at FF with scan_en free | met in shift | -26.1 ps on the global routes, for the ECO in shift mode | `runs/route_window144.rst` |
+| equivalence, gate simulation, crossings | pass | pass on the repaired global-route netlist | `runs/route_window144.rst` |
 | RTL coverage | 90% of lines and branches | pass | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | `signoff --only mutants` |
 | four-state reset simulation | no control output unknown after reset | 0 unknown of 132,886 samples | `scripts/reset_xcheck.py` |
-| hold buffers | under 8% of cell area | 2.51% after the clock tree | `runs/cts_window144.rst` |
 | uncertainty, port budgets, derates | per the specification | constraints pass the early sign-off run | `signoff --early` |
 | static IR drop | 3% per rail at 1.25x workload power (2.4% at the workload) | not run | |
-| every mode at both corners | setup and hold met | not run (no clock tree or routing yet) | |
+| every mode at both corners | setup and hold met | not run (detailed routing not finished) | |
 
 ## What is closed and what is open
 
-Closed: specification, interface and review table; the reference model and its generated
-cases; the full RTL at its final sizes with all 12 macros; the self-checking testbench (nine
-runs, every frame checked against the model, latency measured on every packet); mutants and
-coverage at their bars; the four-state reset simulation; constraints for the four modes; the
-flow through detailed placement on the designed floorplan, with 24 placement-ordered scan
-chains.
+Closed: specification, interface, integration notes and review table; the reference model and
+its generated cases; the full RTL at its final sizes with all 12 macros, now frozen; the
+self-checking testbench (nine runs, every frame checked against the model, latency measured on
+every packet); mutants and coverage at their bars; the four-state reset simulation;
+constraints for the four modes; the sign-off configuration with its crossings, inserted scan
+ports, listed latches and the bump feed points; the flow through the clock tree and global
+routing with repair on the global routes, and the ECO, final, GDS and hand-off view stages.
 
 Open, in order:
-1. Detailed routing, fill and GDS. After the clock tree `func` meets setup at SS and hold at
-   FF on placement parasitics (`runs/cts_window144.rst`); detailed routing has not run.
-   `shift`, `capture` and `bist` have not been repaired (hold with `scan_en` free is
-   -29.5 ps at FF).
-2. The full sign-off run in all four modes at SS and FF, the power grid against the workload's
-   power with the bump feed points, and the hand-off views (LEF, Liberty, netlist, SPEF, SDC,
-   pin order, scan and BIST note).
-3. The project's own scripts on the routed design: the scan shift simulation through every chain
-   (it passes on the placed netlist) and the hold-buffer share.
+1. Detailed routing of the repaired global routes, which was still running when these figures
+   were taken, then the ECO in shift mode, fill and GDS.
+2. The full sign-off run in all four modes at SS and FF, with the drop at the bump feed points,
+   and its record in `runs/signoff.csv`; the hand-off views from the final database.
+3. The scan shift simulation and target checks on the routed design, through `make signoff`.
 4. The placed instance count stays far above the 50,000 estimate (see the run record); no
    accepted window comes near it.
 
@@ -76,8 +81,12 @@ It runs the model's self-checks, `signoff run signoff/siit_pipe.toml --only
 lock,design,bench,mutants,coverage`, the four-state reset simulation, the flow through global
 placement with the floorplan and constraint checks, and `signoff run --early` on the placed
 database. `make place` continues through timing repair and detailed placement, `make cts`
-builds the clock trees with hold repair, and `make route` and `make final` continue to the
-GDS (detailed routing starts only once setup after the tree is within 50 ps).
+builds the clock trees with hold repair, `make route` repairs on the global routes and routes
+in detail (only once setup there is within 50 ps), `make eco` repairs hold in shift mode on the
+routed database, and `make final` writes the GDS. `make views` writes the hand-off views, and
+`make signoff` rebuilds everything to GDS, runs the project's checks on the final layout and
+then the full `signoff run`. `make bumps` rewrites the bump feed points after a power-grid
+change.
 `python3 model/gen_cases.py` regenerates the bench cases in `tests/cases/`.
 
 | folder | contents |
