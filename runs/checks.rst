@@ -14,7 +14,7 @@ repository.
      - seen to fail on
    * - ``scripts/check_floorplan.py``
      - utilization at the floorplan, macro orientation R0 or MY, macros flush or 14 um from the core edge, pin sides, signals up to M7, 24 chains within 2%, every clk_core and clk_ctrl flop on a chain
-     - pass: 50.7% at the floorplan, 12 macros, 1,298 pins, 24 chains of 773 to 774 flops
+     - pass: 50.1% at the floorplan (window 144), 12 macros, 1,298 pins, 24 chains of 773 to 774 flops
      - a delay-line macro turned to R180 (``FAIL macro u_delay_line.u_bank0_lo.u_ram ... is R180, not R0 or MY``); the TAP's tck flops counted as unchained flops before the check was limited to the two scanned clocks
    * - ``flow/check_modes.tcl`` (``make check-modes``)
      - each mode's SDC: no name that matches nothing, ``check_setup`` clean

@@ -32,8 +32,8 @@ the last column.
 | memory BIST through the TAP | pass on all 12 macros within 50,000 cycles | pass, 2,567 cycles from BIST_RUN to done | bench `bist`, `bist_fail` |
 | header window | 144 to 192 bytes | 144 bytes | `runs/place_window160.rst` |
 | placed instances | about 50,000 (estimate) | 80,754 after placement; no accepted window comes near 50,000 | `runs/place_window144.rst` |
-| starting utilization | 50% | 50.7% at the floorplan, 56.8% after repair on the global routes | `runs/route_window144.rst` |
-| scan chains | 24, lengths within 2% | 24 of 773 to 775 flops (0.26%), two lockup latches where chain 0 passes into and out of clk_ctrl | `scan_chains.txt` of the second routing run |
+| starting utilization | 50% | 50.1% at the floorplan, 56.8% after repair on the global routes | `runs/route_window144.rst` |
+| scan chains | 24, lengths within 2% | 24 of 773 to 774 flops (0.13%), two lockup latches where chain 0 passes into and out of clk_ctrl | `scripts/check_floorplan.py` on the second routing run |
 | scan shift simulation | no bit lost in any chain | 24 of 24 chains intact on the placed netlist | `runs/checks.rst` |
 | SLVT share | at most 35% of instances | 0.5% | `runs/route_window144.rst` |
 | hold buffers | under 8% of cell area | 2.53% | `runs/route_window144.rst` |
