@@ -8,6 +8,23 @@ read_sdc flow/sdc/func.sdc
 estimate_parasitics -placement
 set setup_wns [sta::worst_slack -max -corner slow]
 
+# Clock leaf nets take the default rule and the trunks keep the double one. M2 and M3 are
+# rectangle-only, and double-width wires at the flops' clock pins made 33,453 Rect Only
+# markers on M2 in the first detailed route.
+set leaf_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && ![regexp {^(BUF|INV)} [$master getName]]} {
+      $net setNonDefaultRule NULL
+      incr leaf_nets
+      break
+    }
+  }
+}
+puts "route: $leaf_nets clock leaf nets on the default rule"
+
 # Global route
 # M2 and M3 lose most of their capacity to pin access and the macros' channels, and the
 # upper layers to the power straps, which the router sees as blockages already.
@@ -98,7 +115,7 @@ check_antennas -report_file $build/route_antennas.rpt
 
 # Detailed route
 # The routing layers come from set_routing_layers in the setup.
-detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64
+detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64
 
 set violations 0
 if {[file exists $build/route_drc.rpt]} {

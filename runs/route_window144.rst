@@ -2,7 +2,7 @@ Routing at window 144
 =====================
 
 Two runs of ``make route`` on the window-144 clock tree, the first with 8 threads and the
-second with 12.
+second with 12. Neither produced a routed database.
 
 First run: global routing without repair
 ----------------------------------------
@@ -75,3 +75,40 @@ Sign-off's netlist checks on the same database (``--only size,structure,crossing
 with ``stage = route_global``) all passed: equivalence with the synthesized netlist and with
 the RTL (scan_en held low), the gate-level bench on both netlists from random and all-ones
 starts (18 of 18), and every crossing with its listed scheme.
+
+Detailed routing of the second run
+----------------------------------
+
+The first detailed-routing iteration took 1 h 55 min with 12 threads, grew to 35.5 GB and left
+100,146 markers. The second iteration had reached 10% after 19 minutes, so it could not have
+finished within the session, and it was stopped. Markers by type and layer after the first
+iteration, from the router's log::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0   1030      0   1189      0    112      0
+   EOL                  0   1480      0    403      0    509      0    106      0     19
+   Metal Spacing       42   8679      0   4562      0   4104      0   1104      0     58
+   Recheck             12   4801      0   2907      0   1189      0    417      0     94
+   Rect Only            0  33453      0   5424      0   3278      0   1236      0     25
+   Short                0   3567    116   2258     44   1653    100    607     34    271
+   eolKeepOut           0   9839      0   1800      0   2866      0    523      0     63
+
+A third of them are Rect Only markers on M2. M1 to M3 are rectangle-only in the kit's rules,
+and every clock net carried the double-width rule down to the flops' clock pins, where a
+double-width wire meets a pin or via of normal width. The routing stage now puts the clock
+leaf nets back on the default rule before global routing and keeps the double rule on the
+trunks. It also writes the router's marker report after every iteration, so that a stopped
+run still leaves one.
+
+The rest are spacing, end-of-line and short markers spread over M2 to M4, which follow the
+congestion of the global routes. The congestion map of the repaired global routes
+(``route_congestion.png``, made by ``flow/congestion_image.tcl``) shows the whole core above
+half its capacity. The hottest areas are the parser in the north-west, the channel between
+the two delay-line columns in the north-east, and the mouths of the channels between the
+table macros in the south.
+
+.. image:: route_congestion.png
+
+Open from this record: detailed routing with the leaf nets on the default rule has not run,
+so whether the spacing markers need a lower placement density in the parser area or harder
+global-route adjustments is not yet known.
