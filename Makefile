@@ -123,6 +123,12 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sum
 	ECO_MODE=shift ECO_IN=$(BUILD)/route.odb ECO_OUT=$@ $(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -n 20 $(BUILD)/eco.log; exit 1; }
 	@cat $(BUILD)/eco_shift.rpt
 
+# congestion map of the repaired global routes, trimmed and shrunk for runs/
+.PHONY: congestion-image
+congestion-image: $(BUILD)/route_global.odb flow/congestion_image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/congestion_image.tcl > $(BUILD)/congestion_image.log 2>&1
+	convert $(BUILD)/route_congestion.png -trim +repage -resize 900x -colors 128 runs/route_congestion.png
+
 # final database, netlist and GDS
 $(BUILD)/final.sum: $(BUILD)/eco.odb FORCE
 	$(call stamp,$(BUILD)/eco.odb flow/final.tcl flow/stream_gds.py flow/setup.tcl,)

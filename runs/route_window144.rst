@@ -102,8 +102,8 @@ run still leaves one.
 
 The rest are spacing, end-of-line and short markers spread over M2 to M4, which follow the
 congestion of the global routes. The congestion map of the repaired global routes
-(``route_congestion.png``, made by ``flow/congestion_image.tcl``) shows the whole core above
-half its capacity. The hottest areas are the parser in the north-west, the channel between
+(``route_congestion.png``, made by ``make congestion-image``) shows high usage over most of
+the core, from green for little to red for most. The hottest areas are the parser in the north-west, the channel between
 the two delay-line columns in the north-east, and the mouths of the channels between the
 table macros in the south.
 
