@@ -12,7 +12,8 @@ BIST and a TAP.
 The design is **not signed off**. It is placed, clock-tree built and globally routed on its
 designed floorplan, with setup within 1.1 ps and hold met at FF in `func` on the repaired
 global routes, and its netlist passes equivalence, gate simulation and the crossings check.
-Detailed routing, the ECO, GDS and the full sign-off run are still to come. The
+Detailed routing has not yet converged (see below), so the ECO, GDS and the full sign-off
+run are still to come. The
 specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 chip team's notes are in `doc/integration.rst`, and the review table is
 `doc/design_review.rst`.
@@ -59,8 +60,12 @@ ports, listed latches and the bump feed points; the flow through the clock tree 
 routing with repair on the global routes, and the ECO, final, GDS and hand-off view stages.
 
 Open, in order:
-1. Detailed routing of the repaired global routes, which was still running when these figures
-   were taken, then the ECO in shift mode, fill and GDS.
+1. Detailed routing. On the repaired global routes (no overflow) the first detailed-routing
+   iteration took 1 h 55 min and left 100,146 markers, a third of them Rect Only on M2 from
+   double-width clock leaf nets, the rest spacing and shorts on M2 to M4 that follow the
+   congestion map (`runs/route_window144.rst`). The leaf nets now take the default rule;
+   the next run shows whether the parser area also needs a lower placement density. Then the
+   ECO in shift mode, fill and GDS.
 2. The full sign-off run in all four modes at SS and FF, with the drop at the bump feed points,
    and its record in `runs/signoff.csv`; the hand-off views from the final database.
 3. The scan shift simulation and target checks on the routed design, through `make signoff`.
