@@ -109,6 +109,11 @@ table macros in the south.
 
 .. image:: route_congestion.png
 
-Open from this record: detailed routing with the leaf nets on the default rule has not run,
-so whether the spacing markers need a lower placement density in the parser area or harder
-global-route adjustments is not yet known.
+Global routing of the same tree with the leaf nets on the default rule and harder
+adjustments (0.6 on M2, 0.5 on M3, 0.3 on M4 to M7, against 0.45, 0.35 and 0.15) also finished
+without writing a congestion report, that is without overflow. The routing stage now uses
+them, so that the global routes spread further from the hot areas before detailed routing.
+
+Open from this record: detailed routing with these two changes has not run, so whether the
+spacing markers also need a lower placement density in the parser area is not yet known. The
+committed congestion map is of the older adjustments.
