@@ -5,9 +5,9 @@ source flow/setup.tcl
 
 # The router's usage is not kept in the database, so the routes are made again with the
 # routing stage's adjustments.
-set_global_routing_layer_adjustment M2 0.6
-set_global_routing_layer_adjustment M3 0.5
-set_global_routing_layer_adjustment M4-M7 0.3
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.15
 global_route -congestion_iterations 50
 
 gui::set_display_controls "Layers/*" visible false

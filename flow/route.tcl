@@ -26,13 +26,11 @@ foreach net [[ord::get_db_block] getNets] {
 puts "route: $leaf_nets clock leaf nets on the default rule"
 
 # Global route
-# M2 and M3 lose most of their capacity to pin access and the macros' channels. With 0.45,
-# 0.35 and 0.15 the global routes had no overflow, yet detailed routing left spacing markers
-# and shorts all over M2 to M4; these harder adjustments also route without overflow and
-# spread the routes further.
-set_global_routing_layer_adjustment M2 0.6
-set_global_routing_layer_adjustment M3 0.5
-set_global_routing_layer_adjustment M4-M7 0.3
+# M2 and M3 lose most of their capacity to pin access and the macros' channels, and the
+# upper layers to the power straps, which the router sees as blockages already.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.15
 set congestion $build/route_congestion.rpt
 file delete -force $congestion
 set routed [expr {![catch {global_route -congestion_iterations 50 -congestion_report_file $congestion} message]}]

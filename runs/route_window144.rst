@@ -111,9 +111,20 @@ table macros in the south.
 
 Global routing of the same tree with the leaf nets on the default rule and harder
 adjustments (0.6 on M2, 0.5 on M3, 0.3 on M4 to M7, against 0.45, 0.35 and 0.15) also finished
-without writing a congestion report, that is without overflow. The routing stage now uses
-them, so that the global routes spread further from the hot areas before detailed routing.
+without writing a congestion report, that is without overflow. A third run of ``make route``
+with both changes then read far worse timing on the global routes, before any repair::
 
-Open from this record: detailed routing with these two changes has not run, so whether the
-spacing markers also need a lower placement density in the parser area is not yet known. The
-committed congestion map is of the older adjustments.
+   setup_wns_slow_global -657.0
+   setup_tns_slow_global -61288.7
+   hold_wns_fast_global -233.7
+
+The hold miss of 234 ps points at the clock leaf nets, whose routes changed with both their
+rule and the adjustments. The run was stopped there, and the adjustments went back to 0.45,
+0.35 and 0.15, since they have no evidence for them beyond the absent overflow. The leaf nets
+stay on the default rule.
+
+Open from this record: detailed routing with the leaf nets on the default rule has not run,
+and their effect on the clock tree's timing alone has not been measured. Next, the routing
+stage should report the clock latency on the global routes, so that the tree's change can be
+told apart from the signal detours. Whether the spacing markers also need a lower placement
+density in the parser area is not yet known.
