@@ -120,7 +120,7 @@ with both changes then read far worse timing on the global routes, before any re
 
 The hold miss of 234 ps points at the clock leaf nets, whose routes changed with both their
 rule and the adjustments. The run was stopped there, and the adjustments went back to 0.45,
-0.35 and 0.15, since they have no evidence for them beyond the absent overflow. The leaf nets
+0.35 and 0.15, since nothing but the absent overflow spoke for them. The leaf nets
 stay on the default rule.
 
 Open from this record: detailed routing with the leaf nets on the default rule has not run,

@@ -79,3 +79,12 @@ SS, hold at FF with ideal clocks), in ps. Overflow is the global placer's final 
      - see the record
      - not kept
      - ``route_window144.rst``
+   * - window 144, leaf nets on the default rule, harder adjustments
+     - global route, stopped
+     - -657.0
+     - -61,288.7
+     - -233.7
+     - 0 (global route)
+     - not routed
+     - not kept
+     - ``route_window144.rst``

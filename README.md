@@ -63,9 +63,11 @@ Open, in order:
 1. Detailed routing. On the repaired global routes (no overflow) the first detailed-routing
    iteration took 1 h 55 min and left 100,146 markers, a third of them Rect Only on M2 from
    double-width clock leaf nets, the rest spacing and shorts on M2 to M4 that follow the
-   congestion map (`runs/route_window144.rst`). The leaf nets now take the default rule;
-   the next run shows whether the parser area also needs a lower placement density. Then the
-   ECO in shift mode, fill and GDS.
+   congestion map (`runs/route_window144.rst`). The leaf nets now take the default rule, but
+   their effect on the tree's timing is unmeasured: one global route with them and harder
+   layer adjustments read -657 ps setup and -234 ps hold before repair, and was stopped. The
+   next run shows that effect alone, and whether the parser area also needs a lower
+   placement density. Then the ECO in shift mode, fill and GDS.
 2. The full sign-off run in all four modes at SS and FF, with the drop at the bump feed points,
    and its record in `runs/signoff.csv`; the hand-off views from the final database.
 3. The scan shift simulation and target checks on the routed design, through `make signoff`.
