@@ -101,12 +101,19 @@ $(BUILD)/cts.odb: $(BUILD)/cts.sum
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -n 20 $(BUILD)/cts.log; exit 1; }
 	@head -n 4 $(BUILD)/cts.rpt
 
-$(BUILD)/route.sum: $(BUILD)/cts.odb FORCE
-	$(call stamp,$(BUILD)/cts.odb flow/route.tcl flow/setup.tcl flow/report.tcl $(SDC),)
+$(BUILD)/route_global.sum: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts.odb flow/route.tcl flow/setup.tcl $(SDC),)
 
-$(BUILD)/route.odb: $(BUILD)/route.sum
+$(BUILD)/route_global.odb: $(BUILD)/route_global.sum
 	$(OPENROAD) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -n 20 $(BUILD)/route.log; cat $(BUILD)/route.rpt; exit 1; }
 	@cat $(BUILD)/route.rpt
+
+$(BUILD)/route.sum: $(BUILD)/route_global.odb FORCE
+	$(call stamp,$(BUILD)/route_global.odb flow/detail_route.tcl flow/setup.tcl flow/report.tcl,)
+
+$(BUILD)/route.odb: $(BUILD)/route.sum
+	$(OPENROAD) flow/detail_route.tcl > $(BUILD)/detail_route.log 2>&1 || { tail -n 20 $(BUILD)/detail_route.log; exit 1; }
+	@tail -n 1 $(BUILD)/route.rpt
 
 $(BUILD)/cts.png: $(BUILD)/cts.odb flow/cts_image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/cts_image.tcl > $(BUILD)/cts_image.log 2>&1
@@ -115,12 +122,20 @@ $(BUILD)/cts.png: $(BUILD)/cts.odb flow/cts_image.tcl
 bumps: $(BUILD)/pdn.odb
 	$(OPENROAD) flow/bumps.tcl > $(BUILD)/bumps.log 2>&1 || { tail -n 20 $(BUILD)/bumps.log; exit 1; }
 
-# ECO on the routed database: hold in shift mode, which also holds the capture and BIST paths
+# ECO on the routed database in two rounds: setup and hold in func, then hold in shift
+# mode, which also holds the capture and BIST paths. Each round reads the SPEF of its input,
+# extracted in a session of its own.
 $(BUILD)/eco.sum: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb flow/eco.tcl flow/setup.tcl flow/sdc/shift.sdc $(SDC),)
+	$(call stamp,$(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/setup.tcl flow/sdc/shift.sdc $(SDC),)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.sum
-	ECO_MODE=shift ECO_IN=$(BUILD)/route.odb ECO_OUT=$@ $(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -n 20 $(BUILD)/eco.log; exit 1; }
+	EXTRACT_IN=$(BUILD)/route.odb EXTRACT_SPEF=$(BUILD)/route.spef $(OPENROAD) flow/extract.tcl > $(BUILD)/eco_extract_func.log 2>&1 || { tail -n 20 $(BUILD)/eco_extract_func.log; exit 1; }
+	ECO_MODE=func ECO_IN=$(BUILD)/route.odb ECO_SPEF=$(BUILD)/route.spef ECO_OUT=$(BUILD)/eco_func.odb \
+	  $(OPENROAD) flow/eco.tcl > $(BUILD)/eco_func.log 2>&1 || { tail -n 20 $(BUILD)/eco_func.log; exit 1; }
+	@cat $(BUILD)/eco_func.rpt
+	EXTRACT_IN=$(BUILD)/eco_func.odb EXTRACT_SPEF=$(BUILD)/eco_func.spef $(OPENROAD) flow/extract.tcl > $(BUILD)/eco_extract_shift.log 2>&1 || { tail -n 20 $(BUILD)/eco_extract_shift.log; exit 1; }
+	ECO_MODE=shift ECO_IN=$(BUILD)/eco_func.odb ECO_SPEF=$(BUILD)/eco_func.spef ECO_OUT=$@ \
+	  $(OPENROAD) flow/eco.tcl > $(BUILD)/eco_shift.log 2>&1 || { tail -n 20 $(BUILD)/eco_shift.log; exit 1; }
 	@cat $(BUILD)/eco_shift.rpt
 
 # congestion map of the repaired global routes, trimmed and shrunk for runs/

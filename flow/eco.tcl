@@ -5,15 +5,19 @@ read_db $::env(ECO_IN)
 source flow/setup.tcl
 set block [ord::get_db_block]
 
-# Parasitics from the routed wires
-define_process_corner -ext_model_index 0 rules
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_thread_count $::env(THREADS)
 
 # Shift mode leaves test mode on and scan_en and the BIST select free, so its hold checks
-# hold every path of capture and bist as well; func is repaired for setup.
+# hold every path of capture and bist as well; func is repaired for setup and hold.
 set ::clock_tree_built 1
 read_sdc flow/sdc/$mode.sdc
+
+# Parasitics of the routed wires, extracted in a session of their own (flow/extract.tcl),
+# since extraction here would drop the router's patches from the database written below.
+# The extraction rules hold one corner, so both corners read the same SPEF.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 
 set report [open $build/eco_$mode.rpt w]
 puts $report [format "setup_wns_slow_before %.1f" [sta::worst_slack -max -corner slow]]
@@ -21,7 +25,7 @@ puts $report [format "hold_wns_fast_before %.1f" [sta::worst_slack -min -corner 
 puts $report [format "hold_wns_slow_before %.1f" [sta::worst_slack -min -corner slow]]
 
 foreach inst [$block getInsts] {
-  set start([$inst getName]) [$inst getLocation]
+  set start([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 # Repair
@@ -33,7 +37,22 @@ if {$mode eq "func"} {
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 3 -max_buffer_percent 5
 set_dont_use {HB*xp67_ASAP7_75t_*}
+
+# Cells that repair neither added nor resized stay where they are, so that legalisation
+# moves only the new ones and the fewest wires are lost.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists start($name)] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex $start($name) 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # New and moved cells lose the wires of every net on their pins, so the router takes them
 # afresh.
@@ -41,7 +60,7 @@ set changed 0
 set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists start($name)] && $start($name) eq [$inst getLocation]} continue
+  if {[info exists start($name)] && $start($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
   incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -72,11 +91,12 @@ puts $report "router_violations $violations"
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 check_placement -verbose
+write_db $::env(ECO_OUT)
 
+# Figures after the round, from the new wires; the database is already written.
+define_process_corner -ext_model_index 0 rules
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 puts $report [format "setup_wns_slow_after %.1f" [sta::worst_slack -max -corner slow]]
 puts $report [format "hold_wns_fast_after %.1f" [sta::worst_slack -min -corner fast]]
 puts $report [format "hold_wns_slow_after %.1f" [sta::worst_slack -min -corner slow]]
 close $report
-
-write_db $::env(ECO_OUT)

@@ -1,4 +1,5 @@
-# Global route, antenna check, detailed route and fill
+# Global route, with slew, setup and hold repaired on the global routes
+# (flow/detail_route.tcl continues from route_global.odb)
 set build $::env(BUILD)
 read_db $build/cts.odb
 source flow/setup.tcl
@@ -57,6 +58,17 @@ if {$routed} {
   puts $report [format "setup_wns_slow_global %.1f" [sta::worst_slack -max -corner slow]]
   puts $report [format "setup_tns_slow_global %.1f" [sta::total_negative_slack -max -corner slow]]
   puts $report [format "hold_wns_fast_global %.1f" [sta::worst_slack -min -corner fast]]
+  # The clock tree on its global routes, apart from the signal detours: skew and latency
+  # of each clock at each corner.
+  # A report only: a failure here is printed and the run goes on.
+  if {[catch {
+    report_clock_skew -setup -scenes slow -digits 1 > $build/route_global_clock.rpt
+    report_clock_skew -hold -scenes fast -digits 1 >> $build/route_global_clock.rpt
+    report_clock_latency -scenes slow -digits 1 >> $build/route_global_clock.rpt
+  } message]} {
+    puts "route: clock report failed: $message"
+  }
+  report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $build/route_global_hold_paths.rpt
   flush $report
 
   repair_design -slew_margin 10 -cap_margin 10
@@ -107,31 +119,6 @@ if {!$routed || $overflow > 0 || $setup_global_wns <= $setup_limit} {
   exit 1
 }
 
-flush $report
-write_db $build/route_global.odb
-
-# ASAP7 has neither antenna rules nor a diode cell, so the check stands in for repair.
-check_antennas -report_file $build/route_antennas.rpt
-
-# Detailed route
-# The routing layers come from set_routing_layers in the setup.
-detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64
-
-set violations 0
-if {[file exists $build/route_drc.rpt]} {
-  set file [open $build/route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
-}
-puts $report "router_violations $violations"
-
-# Fill
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
-check_placement -verbose
-
-write_db $build/route.odb
-write_def $build/route.def
+write_db $build/route_global.odb
 close $report
-source flow/report.tcl
-layout_report route
