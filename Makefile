@@ -144,12 +144,14 @@ congestion-image: $(BUILD)/route_global.odb flow/congestion_image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/congestion_image.tcl > $(BUILD)/congestion_image.log 2>&1
 	convert $(BUILD)/route_congestion.png -trim +repage -resize 900x -colors 128 runs/route_congestion.png
 
-# final database, netlist and GDS
-$(BUILD)/final.sum: $(BUILD)/eco.odb FORCE
-	$(call stamp,$(BUILD)/eco.odb flow/final.tcl flow/stream_gds.py flow/setup.tcl,)
+# final database, netlist and GDS, from the ECO's database; FINAL_FROM=route takes the
+# routed database as it is, for a first sign-off run while the ECO is open
+FINAL_FROM ?= eco
+$(BUILD)/final.sum: $(BUILD)/$(FINAL_FROM).odb FORCE
+	$(call stamp,$(BUILD)/$(FINAL_FROM).odb flow/final.tcl flow/stream_gds.py flow/setup.tcl,$(FINAL_FROM))
 
 $(BUILD)/final.odb: $(BUILD)/final.sum
-	$(OPENROAD) flow/final.tcl > $(BUILD)/final.log 2>&1 || { tail -n 20 $(BUILD)/final.log; exit 1; }
+	FINAL_IN=$(BUILD)/$(FINAL_FROM).odb $(OPENROAD) flow/final.tcl > $(BUILD)/final.log 2>&1 || { tail -n 20 $(BUILD)/final.log; exit 1; }
 
 $(BUILD)/final.gds: $(BUILD)/final.odb
 	klayout -zz -r flow/stream_gds.py -rd def=$(BUILD)/final.def -rd gds=$@ -rd platform=$(PLATFORM_DIR) \

@@ -1,6 +1,6 @@
 # Final database, netlist and DEF for streaming
 set build $::env(BUILD)
-read_db $build/eco.odb
+read_db $::env(FINAL_IN)
 source flow/setup.tcl
 
 write_db $build/final.odb

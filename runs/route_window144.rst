@@ -123,8 +123,46 @@ rule and the adjustments. The run was stopped there, and the adjustments went ba
 0.35 and 0.15, since nothing but the absent overflow spoke for them. The leaf nets
 stay on the default rule.
 
-Open from this record: detailed routing with the leaf nets on the default rule has not run,
-and their effect on the clock tree's timing alone has not been measured. Next, the routing
-stage should report the clock latency on the global routes, so that the tree's change can be
-told apart from the signal detours. Whether the spacing markers also need a lower placement
-density in the parser area is not yet known.
+Fourth run: leaf nets on the default rule, adjustments 0.45, 0.35 and 0.15
+--------------------------------------------------------------------------
+
+The same tree, with the 2,052 clock leaf nets on the default rule and the second run's
+adjustments. From ``route.rpt``::
+
+   setup_wns_slow_global -138.2
+   setup_tns_slow_global -3091.5
+   hold_wns_fast_global -57.4
+   global_route_overflow_cells_repaired 0
+   setup_wns_slow_repaired 1.1
+   setup_tns_slow_repaired 0.0
+   hold_wns_fast_repaired 5.1
+   hold_wns_fast_scan_en_free_repaired -29.2
+
+Against the second run, setup before repair is about the same (-138.2 against -143.6 ps) and
+hold is 49 ps worse (-57.4 against -8.4 ps). The clock report on the global routes
+(``route_global_clock.rpt``) puts the latest ``clk_core`` register at 510 ps
+(``tenant_cmd_wdata[232]``) against 452 ps in the tree's placement estimate, and the earliest
+macro clock pin at 307.5 ps against 165.7 ps; the five worst hold paths all end on
+``tenant_cmd_wdata[225..231]``. So the thinner leaf wires slow a few leaf nets and the macro
+clock nets, and the harder adjustments of the third run, not the rule, made its -657 ps. Repair
+on the global routes then met setup (+1.1 ps, no negative endpoint) and hold in ``func``
+(+5.1 ps): 904 slew buffers on 389 nets, 24 setup buffers and 134 resized cells, 78 hold
+buffers. The worst hold miss with ``scan_en`` free is again
+``u_table_access.u_counters.high[5][12]/SE`` (-58.7 ps before repair), left to the ECO in
+shift mode.
+
+Detailed routing of the fourth run
+----------------------------------
+
+The first iteration took 53 min with 12 threads (peak 34.9 GB) and left 43,026 markers,
+against 100,146 in the second run. Rect Only markers on M2 fell from 33,453 to 1,015::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    736      0   1026      0    113      0     48      0
+   EOL                  0      0   1393      0    292      0    450      0     90      0     16      0      5
+   Metal Spacing       36      0    656      0   1743      0   3037      0    987      0     42      0      5
+   Recheck             13      0   4823      0   2859      0   1172      0    421      0    106      0     13
+   Rect Only            0      0   1015      0   1102      0   2909      0   1132      0     17      0      9
+   Short                0      1   2103     60    542     23   1390    123    565     35    269      4     30
+   eolKeepOut           0      0   7731      0   1019      0   2356      0    415      0     66      0     15
+
