@@ -176,6 +176,8 @@ clean:
 # checks run at every landing
 SIGNOFF_CONFIG := signoff/siit_pipe.toml
 SIGNOFF_JOBS ?= 6
+# more arguments for the full run, such as --record
+SIGNOFF_ARGS ?=
 
 .PHONY: ci model-check function-check reset-check early
 
@@ -212,5 +214,5 @@ signoff: $(BUILD)/final.gds views
 	python3 scripts/check_targets.py $(BUILD)/final.odb --report $(BUILD)/checks/targets.rpt || status=1; \
 	python3 scripts/scan_shift_sim.py $(BUILD)/final.v --work $(BUILD)/checks/scan_shift || status=1; \
 	python3 scripts/reset_xcheck.py --work $(BUILD)/checks/reset_xcheck || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

@@ -146,9 +146,11 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 
-# Clock nets at double width and spacing
-create_ndr -name clock_double -width {*2} -spacing {*2}
-assign_ndr -ndr clock_double -all_clocks
+# Clock nets at double spacing and the default width. M2 to M5 are rectangle-only in the
+# kit's rules, and double-width trunks left 5,539 Rect Only and spacing markers on 369 clock
+# nets after three detailed-routing iterations.
+create_ndr -name clock_spacing -spacing {*2}
+assign_ndr -ndr clock_spacing -all_clocks
 
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30

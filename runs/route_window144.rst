@@ -166,3 +166,39 @@ against 100,146 in the second run. Rect Only markers on M2 fell from 33,453 to 1
    Short                0      1   2103     60    542     23   1390    123    565     35    269      4     30
    eolKeepOut           0      0   7731      0   1019      0   2356      0    415      0     66      0     15
 
+
+The next two iterations took 62 and 54 min and left 11,680 and 10,848 markers; the fourth had
+reached 30% with 9,001 when the run was stopped, since at that pace it could not end within
+the session. After the third iteration::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    157      0    154      0     15      0      4      0
+   EOL                  0    310      0    100      0    144      0     12      0      3      0      0
+   Metal Spacing       12    131      0    716      0    556      0     84      0      7      0      0
+   NS Metal             0      0      0      0      0     11      0      0      0      0      0      0
+   Recheck              7    329      0    204      0     21      0      0      0      0      0      0
+   Rect Only            0   1059      0    766      0   2393      0    576      0     12      0      9
+   Short                0    254      4    136      1    145      2     19      0      3      0      0
+   eolKeepOut           0   1415      0    348      0    657      0     60      0     12      0      0
+
+Sorting the router's marker report of that iteration (``route_drc.rpt-2.rpt``) by the nets
+that each marker names:
+
+- 5,539 markers, half of them, name a clock net, on 369 nets: the double-width trunks, which
+  kept their rule. 4,751 of these are Rect Only on M2 to M5, which barely fell from one
+  iteration to the next (M4: 2,909, 2,531, 2,393). A double-width wire meets normal-width pins
+  and vias at every buffer, and the rectangle-only rule leaves the router no legal shape there.
+- 852 name a supply net, mostly spacing to the M3 rails and straps.
+- 4,312 name signal nets only, mostly end-of-line keep-out on M2 and M4. Counted in 25 um
+  squares, they gather in the north-west, over the parser's logic: 719, 550 and 442 in the
+  three worst squares, against 0 to 100 over most of the die.
+
+The next run therefore changes two things, both from these counts: the clock rule keeps double
+spacing and drops double width (``flow/cts.tcl``), and global placement is routability-driven
+with the routing stage's layer adjustments, so that the placer spreads the parser's cells where
+the global routes crowd (``flow/global_place.tcl``). Both are judged at global route before
+detailed routing starts again.
+
+Sign-off's netlist checks on the fourth run's repaired global routes (``--only
+lock,design,bench,coverage,mutants,size,equiv,rtl,structure,crossings`` with ``stage =
+route_global``) passed all ten, in 20 min with two jobs.

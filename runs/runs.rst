@@ -88,3 +88,12 @@ SS, hold at FF with ideal clocks), in ps. Overflow is the global placer's final 
      - not routed
      - not kept
      - ``route_window144.rst``
+   * - window 144, leaf nets on the default rule, repair on the global routes
+     - detailed route, stopped in its fourth iteration
+     - 1.1
+     - 0.0
+     - 5.1
+     - 0 (global route)
+     - 10,848 router markers after three iterations
+     - not kept
+     - ``route_window144.rst``
