@@ -34,7 +34,7 @@ of the bench and project scripts at the commit that the README names.
      - serious
      - Macro input hold at FF: 50 ps plus 8 ps against about 40 ps of clock-to-output, about -18 ps on 1,776 inputs.
      - Macro clocks early where setup allows, one delay cell per remaining input, counted in the hold-buffer figure.
-     - clock tree and repair on the global routes (``route_window144.rst``): SRAM clocks 29 to 56 ps before the flop mean, hold +5.5 ps at FF in ``func``, hold buffers 2.53% of cell area; sign-off at FF on the routed design not yet run
+     - clock tree and repair on the global routes (``route_window144.rst``): SRAM clocks 29 to 56 ps before the flop mean in the second run's tree, hold +5.1 ps at FF in ``func`` in the fourth and fifth runs, hold buffers 2.54% of cell area in the fourth; sign-off at FF on the routed design not yet run
    * - R5
      - moderate
      - A length fault in a long frame shows at TLAST after its first beats have left.
@@ -64,7 +64,7 @@ of the bench and project scripts at the commit that the README names.
      - moderate
      - ``scan_en`` held in every mode, so its 10,000-load net was never timed.
      - ``scan_en`` free in ``shift`` with its 4.0 ns input delay.
-     - ``shift`` timing at both corners: not yet run on the routed design. On the global routes, hold with ``scan_en`` free is -26.1 ps at FF, which the ECO stage repairs with the ``shift`` constraints
+     - ``shift`` timing at both corners: not yet run on the routed design. On the fifth run's repaired global routes (``route_window144.rst``), hold with ``scan_en`` free is -37.0 ps at FF, which the ECO stage repairs with the ``shift`` constraints
    * - R11
      - moderate
      - Adding ``macro_mw`` counts each macro twice; the bump lattice gives about 3% against 2.4%.

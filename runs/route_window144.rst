@@ -202,3 +202,29 @@ detailed routing starts again.
 Sign-off's netlist checks on the fourth run's repaired global routes (``--only
 lock,design,bench,coverage,mutants,size,equiv,rtl,structure,crossings`` with ``stage =
 route_global``) passed all ten, in 20 min with two jobs.
+
+Fifth run: clock rule at double spacing only, routability-driven placement
+---------------------------------------------------------------------------
+
+Rebuilt from the floorplan in a folder of its own with both changes (flow of commit c9a7347).
+Global placement spread the cells by 7.5% of their area where the global routes crowded
+(``GPL-1012``), and took about 6 min. After the tree, setup at SS read -4.2 ps (against +2.7 ps)
+and hold at FF +9.7 ps. From ``route.rpt``::
+
+   setup_wns_slow_cts -4.2
+   global_route_overflow_cells 0
+   setup_wns_slow_global -63.9
+   setup_tns_slow_global -3042.6
+   hold_wns_fast_global -20.8
+   global_route_overflow_cells_repaired 0
+   setup_wns_slow_repaired 0.1
+   setup_tns_slow_repaired 0.0
+   hold_wns_fast_repaired 5.1
+   hold_wns_fast_scan_en_free_repaired -37.0
+
+Against the fourth run, the worst setup slack on the global routes before repair is 74 ps
+better (-63.9 against -138.2 ps) and the worst hold slack 37 ps better (-20.8 against -57.4 ps);
+after repair both runs meet setup and hold in ``func``, with no overflow. Detailed routing of
+this run has not started: it needs about three hours at the fourth run's pace, more than was
+left in the session. Whether the two changes remove the clock markers and thin the parser's
+is therefore not yet measured.

@@ -97,3 +97,12 @@ SS, hold at FF with ideal clocks), in ps. Overflow is the global placer's final 
      - 10,848 router markers after three iterations
      - not kept
      - ``route_window144.rst``
+   * - window 144, clock rule at double spacing only, routability-driven placement, repair on the global routes
+     - global route (detailed route not started)
+     - 0.1
+     - 0.0
+     - 5.1
+     - 0 (global route)
+     - not routed
+     - not kept
+     - ``route_window144.rst``

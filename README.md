@@ -10,10 +10,10 @@ BIST and a TAP.
 ![placed layout](runs/place.png)
 
 The design is **not signed off**. It is placed, clock-tree built and globally routed on its
-designed floorplan, with setup within 1.1 ps and hold met at FF in `func` on the repaired
-global routes, and its netlist passes equivalence, gate simulation and the crossings check.
-Detailed routing has not yet converged (see below), so the ECO, GDS and the full sign-off
-run are still to come. The
+designed floorplan, and on the repaired global routes it meets setup (+0.1 ps) and hold
+(+5.1 ps at FF) in `func` with no overflow; its netlist passes equivalence, RTL matching, the
+gate-level bench and the crossings check. Detailed routing has not yet converged (see below),
+so the ECO, GDS and the full sign-off run are still to come. The
 specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 chip team's notes are in `doc/integration.rst`, and the review table is
 `doc/design_review.rst`.
@@ -23,8 +23,9 @@ from a report, a review row or a failing test.
 
 ## Targets and results
 
-Figures come from the RTL of commit 32c83b5, the flow of commit 6dcfa6c and the runs named in
-the last column.
+Figures come from the RTL of commit 32c83b5 and the runs named in the last column: the fourth
+routing run (flow of commit c86782f) and the fifth (flow of commit c9a7347), both recorded in
+`runs/route_window144.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -33,15 +34,15 @@ the last column.
 | memory BIST through the TAP | pass on all 12 macros within 50,000 cycles | pass, 2,567 cycles from BIST_RUN to done | bench `bist`, `bist_fail` |
 | header window | 144 to 192 bytes | 144 bytes | `runs/place_window160.rst` |
 | placed instances | about 50,000 (estimate) | 80,754 after placement; no accepted window comes near 50,000 | `runs/place_window144.rst` |
-| starting utilization | 50% | 50.1% at the floorplan, 56.8% after repair on the global routes | `runs/route_window144.rst` |
+| starting utilization | 50% | 50.1% at the floorplan, 56.8% after repair on the global routes (fourth run) | `runs/route_window144.rst` |
 | scan chains | 24, lengths within 2% | 24 of 773 to 774 flops (0.13%), two lockup latches where chain 0 passes into and out of clk_ctrl | `scripts/check_floorplan.py` on the second routing run |
 | scan shift simulation | no bit lost in any chain | 24 of 24 chains intact on the placed netlist | `runs/checks.rst` |
-| SLVT share | at most 35% of instances | 0.5% | `runs/route_window144.rst` |
-| hold buffers | under 8% of cell area | 2.53% | `runs/route_window144.rst` |
-| setup at SS, func | met | -1.1 ps WNS, -1.9 ps TNS on the repaired global routes | `runs/route_window144.rst` |
-| hold at FF, func | met | +5.5 ps on the repaired global routes | `runs/route_window144.rst` |
-| hold at FF with scan_en free | met in shift | -26.1 ps on the global routes, for the ECO in shift mode | `runs/route_window144.rst` |
-| equivalence, gate simulation, crossings | pass | pass on the repaired global-route netlist | `runs/route_window144.rst` |
+| SLVT share | at most 35% of instances | 0.5% (fourth run, global routes) | `scripts/check_targets.py` |
+| hold buffers | under 8% of cell area | 2.54%, 3,303 cells (fourth run, global routes) | `scripts/check_targets.py` |
+| setup at SS, func | met | +0.1 ps WNS on the repaired global routes (fifth run; +1.1 ps in the fourth) | `runs/route_window144.rst` |
+| hold at FF, func | met | +5.1 ps on the repaired global routes (fourth and fifth runs) | `runs/route_window144.rst` |
+| hold at FF with scan_en free | met in shift | -37.0 ps on the global routes (fifth run), for the ECO in shift mode | `runs/route_window144.rst` |
+| equivalence, RTL match, crossings, structure | pass | pass on the fourth run's repaired global-route netlist | `runs/route_window144.rst` |
 | RTL coverage | 90% of lines and branches | pass | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | `signoff --only mutants` |
 | four-state reset simulation | no control output unknown after reset | 0 unknown of 132,886 samples | `scripts/reset_xcheck.py` |
@@ -60,14 +61,14 @@ ports, listed latches and the bump feed points; the flow through the clock tree 
 routing with repair on the global routes, and the ECO, final, GDS and hand-off view stages.
 
 Open, in order:
-1. Detailed routing. On the repaired global routes (no overflow) the first detailed-routing
-   iteration took 1 h 55 min and left 100,146 markers, a third of them Rect Only on M2 from
-   double-width clock leaf nets, the rest spacing and shorts on M2 to M4 that follow the
-   congestion map (`runs/route_window144.rst`). The leaf nets now take the default rule, but
-   their effect on the tree's timing is unmeasured: one global route with them and harder
-   layer adjustments read -657 ps setup and -234 ps hold before repair, and was stopped. The
-   next run shows that effect alone, and whether the parser area also needs a lower
-   placement density. Then the ECO in shift mode, fill and GDS.
+1. Detailed routing. The fourth run (leaf clock nets on the default rule) left 43,026 markers
+   after the first iteration and 10,848 after the third, at about an hour an iteration, and was
+   stopped. Half the markers were on the 369 double-width clock trunks (Rect Only on M2 to M5,
+   which are rectangle-only), and the signal markers gathered over the parser. The fifth run
+   keeps double spacing on the clock nets at the default width and places routability-driven;
+   it meets setup and hold on the repaired global routes with no overflow, and its detailed
+   route has not started (`runs/route_window144.rst`). Then the ECO (func, then shift), fill and
+   GDS.
 2. The full sign-off run in all four modes at SS and FF, with the drop at the bump feed points,
    and its record in `runs/signoff.csv`; the hand-off views from the final database.
 3. The scan shift simulation and target checks on the routed design, through `make signoff`.
