@@ -228,3 +228,11 @@ after repair both runs meet setup and hold in ``func``, with no overflow. Detail
 this run has not started: it needs about three hours at the fourth run's pace, more than was
 left in the session. Whether the two changes remove the clock markers and thin the parser's
 is therefore not yet measured.
+
+Sign-off's ``placement`` and ``grid`` checks on the fourth run's repaired global routes
+(``stage = route_global``) found 2,062 supply pins on no net: the slew, setup and hold buffers
+added on the global routes had not been joined to VDD and VSS. The routing stage now runs
+``global_connect`` before it writes ``route_global.odb`` (the detailed-routing stage does so as
+well), and on the fifth run both checks pass (placement 4 of 4, grid 7 of 7).
+``scripts/check_floorplan.py`` on the fifth run's global placement: 24 chains of 773 to 774
+flops, 50.1% at the floorplan.

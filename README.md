@@ -35,7 +35,7 @@ routing run (flow of commit c86782f) and the fifth (flow of commit c9a7347), bot
 | header window | 144 to 192 bytes | 144 bytes | `runs/place_window160.rst` |
 | placed instances | about 50,000 (estimate) | 80,754 after placement; no accepted window comes near 50,000 | `runs/place_window144.rst` |
 | starting utilization | 50% | 50.1% at the floorplan, 56.8% after repair on the global routes (fourth run) | `runs/route_window144.rst` |
-| scan chains | 24, lengths within 2% | 24 of 773 to 774 flops (0.13%), two lockup latches where chain 0 passes into and out of clk_ctrl | `scripts/check_floorplan.py` on the second routing run |
+| scan chains | 24, lengths within 2% | 24 of 773 to 774 flops (0.13%), two lockup latches where chain 0 passes into and out of clk_ctrl | `scripts/check_floorplan.py` on the fifth routing run |
 | scan shift simulation | no bit lost in any chain | 24 of 24 chains intact on the placed netlist | `runs/checks.rst` |
 | SLVT share | at most 35% of instances | 0.5% (fourth run, global routes) | `scripts/check_targets.py` |
 | hold buffers | under 8% of cell area | 2.54%, 3,303 cells (fourth run, global routes) | `scripts/check_targets.py` |
