@@ -91,9 +91,9 @@ placement with the floorplan and constraint checks, and `signoff run --early` on
 database. `make place` continues through timing repair and detailed placement, `make cts`
 builds the clock trees with hold repair, `make route` repairs on the global routes and routes
 in detail (only once setup there is within 50 ps), `make eco` repairs hold in shift mode on the
-routed database, and `make final` writes the GDS. `make views` writes the hand-off views, and
+routed database, and `make final` writes the GDS (`FINAL_FROM=route` takes the routed database without the ECO, for a first sign-off run). `make views` writes the hand-off views, and
 `make signoff` rebuilds everything to GDS, runs the project's checks on the final layout and
-then the full `signoff run`. `make bumps` rewrites the bump feed points after a power-grid
+then the full `signoff run`. `SIGNOFF_ARGS=--record` passes `--record` to the full run. `make bumps` rewrites the bump feed points after a power-grid
 change.
 `python3 model/gen_cases.py` regenerates the bench cases in `tests/cases/`.
 
