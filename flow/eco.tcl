@@ -79,7 +79,28 @@ puts $report "cells_changed $changed"
 puts $report "nets_rerouted [dict size $nets]"
 flush $report
 
-detailed_route -output_drc $build/eco_${mode}_drc.rpt -droute_end_iter 64
+# The router can stop on a pin that lost its access point next to a changed cell
+# (DRT-1231), on a net that was not touched. That net and the others of its cell then lose
+# their wires too, and the router runs again, up to four times.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/eco_${mode}_drc.rpt -droute_end_iter 64} message]} {
+    break
+  }
+  if {$attempt >= 4 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> pin_inst]} {
+    error "eco: detailed_route failed: $message"
+  }
+  set inst [$block findInst $pin_inst]
+  if {$inst eq "NULL"} {
+    error "eco: detailed_route failed on $pin_inst, which is not an instance: $message"
+  }
+  puts $report "router_retry $attempt $pin_inst"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 set violations 0
 if {[file exists $build/eco_${mode}_drc.rpt]} {
   set file [open $build/eco_${mode}_drc.rpt]
