@@ -10,7 +10,13 @@ check_antennas -report_file $build/route_antennas.rpt
 
 # Detailed route
 # The routing layers (M2 to M7 for signals) come from set_routing_layers in the setup.
-detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
+# Twenty-four iterations: the fifth run fell from 30,447 markers to 4 in five iterations and
+# then held 4 for the remaining 59, which took half an hour.
+detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 24 -verbose 1
+
+# The routed wires are written before anything else, so that a later step that fails does
+# not lose three hours of routing.
+write_db $build/route_unfilled.odb
 
 set violations 0
 if {[file exists $build/route_drc.rpt]} {
@@ -21,7 +27,9 @@ if {[file exists $build/route_drc.rpt]} {
 puts $report "router_violations $violations"
 
 # Fill
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# The fillers of all three Vt: the placer fills each gap with the implant of its neighbours,
+# and stops (DPL-0050) where a Vt has no filler.
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

@@ -109,7 +109,7 @@ if {[file exists $build/eco_${mode}_drc.rpt]} {
 }
 puts $report "router_violations $violations"
 
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 write_db $::env(ECO_OUT)

@@ -82,6 +82,10 @@ set core_right [expr {$margin + $core_width}]
 set core_top [expr {$margin + $core_height}]
 set channel 12.0
 set soft_channels {}
+# Stacked macros stand two rows apart. Each fakeram's lowest pin lies 48 nm above its bottom
+# edge, and flush on the macro below, its wire broke M4 spacing to that macro's obstruction:
+# the four markers that the fifth run's router could not remove.
+set stack_gap 0.54
 
 # Delay line in the north-east corner, two columns of two, bank 0 over bank 1. Each column
 # holds one half of the 512 bits and has its pin channel on its west side.
@@ -89,7 +93,7 @@ lassign [size fakeram7_64x256] line_width line_height
 set hi_x [expr {$core_right - $line_width}]
 set lo_x [expr {$hi_x - $channel - $line_width}]
 set bank0_y [expr {$core_top - $line_height}]
-set bank1_y [expr {$bank0_y - $line_height}]
+set bank1_y [expr {$bank0_y - $line_height - $stack_gap}]
 place [macro {^u_delay_line\.u_bank0_hi\.}] $hi_x $bank0_y R0
 place [macro {^u_delay_line\.u_bank1_hi\.}] $hi_x $bank1_y R0
 place [macro {^u_delay_line\.u_bank0_lo\.}] $lo_x $bank0_y R0
@@ -113,7 +117,7 @@ lassign [size fakeram_256x64] map_width map_height
 set map_pair_width [expr {2 * $map_width + $channel}]
 foreach {part column row} {0 0 0 1 0 1 2 1 0} {
   set x [expr {$tenant_x + $pair_width + $column * $map_pair_width}]
-  set y [expr {$core_bottom + $row * $map_height}]
+  set y [expr {$core_bottom + $row * ($map_height + $stack_gap)}]
   place [macro [format {^u_addr_map\.g_way\[0\]\.g_part\[%d\]} $part]] $x $y MY
   place [macro [format {^u_addr_map\.g_way\[1\]\.g_part\[%d\]} $part]] [expr {$x + $map_width + $channel}] $y R0
   lappend soft_channels [list [expr {$x + $map_width}] $y \

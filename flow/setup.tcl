@@ -45,3 +45,7 @@ if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
 # M8 and M9 have no resistance in the kit's RC table; these are the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Fillers of all three Vt, for the routing and ECO stages
+set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
