@@ -236,3 +236,48 @@ added on the global routes had not been joined to VDD and VSS. The routing stage
 well), and on the fifth run both checks pass (placement 4 of 4, grid 7 of 7).
 ``scripts/check_floorplan.py`` on the fifth run's global placement: 24 chains of 773 to 774
 flops, 50.1% at the floorplan.
+
+Detailed routing of the fifth run
+---------------------------------
+
+The fifth run's detailed route (flow of commit c9a7347, 14 threads, peak 38.6 GB) converged:
+the router's marker count after each iteration, from ``detail_route.log``::
+
+   iteration      0       1       2     3   4 to 63
+   markers   30,447   4,288   3,103   112         4
+   minutes       40      57      32    16   about 30 in all
+
+Against the fourth run, the first iteration left 30,447 markers rather than 43,026, and the
+second 4,288 rather than 11,680. No marker was Rect Only on any layer (the fourth run had 6,185
+after its first iteration, on the double-width trunks). After the second iteration, 275 of the
+4,288 markers named a clock net, 830 a supply net and 3,183 signal nets only; the signal
+markers still gathered over the parser (326, 293 and 274 in the three worst 25 um squares,
+all between x = 0 and 75 um and y = 100 and 175 um), and the next two iterations cleared them.
+Wire length was 1.122 m, with 998,419 vias.
+
+Four markers stayed from the fifth iteration to the sixty-fourth, all M4 Metal Spacing, each
+between a macro's obstruction and the ``rdata[0]`` wire of the macro stacked on it: the two
+mapping stacks (``u_addr_map.g_way[0]`` and ``g_way[1]``, parts 0 and 1, at y = 44.16 um) and
+the two delay-line columns (banks 0 over 1). The fakerams' lowest pin lies 48 nm above their
+bottom edge, and the floorplan stacked the macros flush, so the pin's wire on M4 ran that close
+to the obstruction of the macro below, which the router cannot move.
+
+The routed database was then lost: fill stopped with ``DPL-0050 No fillers found for LVTN``,
+since the filler list named only the RVT fillers and the placer fills each gap with the
+implant of its neighbours. Tried on the global-route database with the fillers of all three
+Vt, fill placed 637,730 fillers and ``check_placement`` passed.
+
+Sixth run: stacked macros apart, fill of every Vt
+-------------------------------------------------
+
+Three changes, each from the fifth run's detailed route (flow of commit 18a7a7c):
+
+- stacked macros stand two rows (0.54 um) apart, against the four M4 spacing markers;
+- fill names the fillers of all three Vt, and the routed wires are written to
+  ``route_unfilled.odb`` before fill, so that no later step can lose the routing;
+- the router stops after 24 iterations, since the fifth run held the same four markers through
+  the last 59, which took half an hour.
+
+It was started from synthesis in a folder of its own near the end of the session, so that
+its stages up to the global routes are saved for the next session; at the fifth run's pace
+its detailed route needs about two and a half hours, which did not fit in this session.

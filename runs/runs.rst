@@ -98,11 +98,20 @@ SS, hold at FF with ideal clocks), in ps. Overflow is the global placer's final 
      - not kept
      - ``route_window144.rst``
    * - window 144, clock rule at double spacing only, routability-driven placement, repair on the global routes
-     - global route (detailed route not started)
-     - 0.1
-     - 0.0
-     - 5.1
+     - detailed route finished; database lost when fill stopped (DPL-0050)
+     - 0.1 (global route)
+     - 0.0 (global route)
+     - 5.1 (global route)
      - 0 (global route)
+     - 4 router markers (M4 spacing at stacked macros) after 64 iterations
+     - not kept
+     - ``route_window144.rst``
+   * - window 144, sixth run: stacked macros two rows apart, fillers of every Vt
+     - started from synthesis at the end of the session
+     - not reached
+     - not reached
+     - not reached
+     - not reached
      - not routed
      - not kept
      - ``route_window144.rst``

@@ -12,8 +12,10 @@ BIST and a TAP.
 The design is **not signed off**. It is placed, clock-tree built and globally routed on its
 designed floorplan, and on the repaired global routes it meets setup (+0.1 ps) and hold
 (+5.1 ps at FF) in `func` with no overflow; its netlist passes equivalence, RTL matching, the
-gate-level bench and the crossings check. Detailed routing has not yet converged (see below),
-so the ECO, GDS and the full sign-off run are still to come. The
+gate-level bench and the crossings check. The fifth run's detailed route converged to four
+router markers, but its database was lost when fill stopped; the sixth run, with those four
+markers' cause removed, has not yet been routed (see below), so the ECO, GDS and the full
+sign-off run are still to come. The
 specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 chip team's notes are in `doc/integration.rst`, and the review table is
 `doc/design_review.rst`.
@@ -25,7 +27,7 @@ from a report, a review row or a failing test.
 
 Figures come from the RTL of commit 32c83b5 and the runs named in the last column: the fourth
 routing run (flow of commit c86782f) and the fifth (flow of commit c9a7347), both recorded in
-`runs/route_window144.rst`.
+`runs/route_window144.rst`. The sixth run (flow of commit 18a7a7c) has no figures yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -48,7 +50,7 @@ routing run (flow of commit c86782f) and the fifth (flow of commit c9a7347), bot
 | four-state reset simulation | no control output unknown after reset | 0 unknown of 132,886 samples | `scripts/reset_xcheck.py` |
 | uncertainty, port budgets, derates | per the specification | constraints pass the early sign-off run | `signoff --early` |
 | static IR drop | 3% per rail at 1.25x workload power (2.4% at the workload) | not run | |
-| every mode at both corners | setup and hold met | not run (detailed routing not finished) | |
+| every mode at both corners | setup and hold met | not run (no routed database yet) | |
 
 ## What is closed and what is open
 
@@ -61,14 +63,13 @@ ports, listed latches and the bump feed points; the flow through the clock tree 
 routing with repair on the global routes, and the ECO, final, GDS and hand-off view stages.
 
 Open, in order:
-1. Detailed routing. The fourth run (leaf clock nets on the default rule) left 43,026 markers
-   after the first iteration and 10,848 after the third, at about an hour an iteration, and was
-   stopped. Half the markers were on the 369 double-width clock trunks (Rect Only on M2 to M5,
-   which are rectangle-only), and the signal markers gathered over the parser. The fifth run
-   keeps double spacing on the clock nets at the default width and places routability-driven;
-   it meets setup and hold on the repaired global routes with no overflow, and its detailed
-   route has not started (`runs/route_window144.rst`). Then the ECO (func, then shift), fill and
-   GDS.
+1. A routed database. The fifth run's detailed route fell from 30,447 router markers after
+   the first iteration to 4,288, 3,103, 112 and then 4, in 3 h 8 min with 14 threads; the four
+   were M4 spacing at the lowest pin of each macro stacked flush on another. Fill then stopped
+   (`DPL-0050`: only RVT fillers were named) and the routed database was not written. The
+   sixth run stacks the macros two rows apart, fills with every Vt's fillers and writes the
+   routed wires before fill (`runs/route_window144.rst`); its detailed route needs about two
+   and a half hours and has not run. Then the ECO (func, then shift), fill and GDS.
 2. The full sign-off run in all four modes at SS and FF, with the drop at the bump feed points,
    and its record in `runs/signoff.csv`; the hand-off views from the final database.
 3. The scan shift simulation and target checks on the routed design, through `make signoff`.
