@@ -82,10 +82,13 @@ set core_right [expr {$margin + $core_width}]
 set core_top [expr {$margin + $core_height}]
 set channel 12.0
 set soft_channels {}
-# Stacked macros stand two rows apart. Each fakeram's lowest pin lies 48 nm above its bottom
+# Stacked macros stand 0.576 um apart. Each fakeram's lowest pin lies 48 nm above its bottom
 # edge, and flush on the macro below, its wire broke M4 spacing to that macro's obstruction:
-# the four markers that the fifth run's router could not remove.
-set stack_gap 0.54
+# the four markers that the fifth run's router could not remove. The gap is a whole number of
+# M4 tracks (0.048 um), M6 tracks (0.064 um) and M1 and M3 tracks (0.036 um), so the upper
+# macro's pins stay on the tracks; a gap of two rows (0.54 um) put them between M4 tracks,
+# and the router found no path to them (DRT-0255).
+set stack_gap 0.576
 
 # Delay line in the north-east corner, two columns of two, bank 0 over bank 1. Each column
 # holds one half of the 512 bits and has its pin channel on its west side.
