@@ -267,8 +267,8 @@ since the filler list named only the RVT fillers and the placer fills each gap w
 implant of its neighbours. Tried on the global-route database with the fillers of all three
 Vt, fill placed 637,730 fillers and ``check_placement`` passed.
 
-Sixth run: stacked macros apart, fill of every Vt
--------------------------------------------------
+Sixth run: stacked macros two rows apart, fill of every Vt
+-----------------------------------------------------------
 
 Three changes, each from the fifth run's detailed route (flow of commit 18a7a7c):
 
@@ -278,6 +278,35 @@ Three changes, each from the fifth run's detailed route (flow of commit 18a7a7c)
 - the router stops after 24 iterations, since the fifth run held the same four markers through
   the last 59, which took half an hour.
 
-It was started from synthesis in a folder of its own near the end of the session, so that
-its stages up to the global routes are saved for the next session; at the fifth run's pace
-its detailed route needs about two and a half hours, which did not fit in this session.
+Rebuilt from synthesis in a folder of its own. After the tree, setup at SS read -0.3 ps and hold
+at FF +9.9 ps. From ``route.rpt``::
+
+   setup_wns_slow_cts -0.3
+   global_route_overflow_cells 0
+   setup_wns_slow_global -230.6
+   setup_tns_slow_global -5216.3
+   hold_wns_fast_global -18.2
+   global_route_overflow_cells_repaired 0
+   setup_wns_slow_repaired 0.1
+   setup_tns_slow_repaired 0.0
+   hold_wns_fast_repaired 5.1
+   hold_wns_fast_scan_en_free_repaired -30.3
+
+Setup before repair read 167 ps worse than in the fifth run, from a placement that differs only
+by the four moved macros; repair again met setup and hold in ``func``, with no overflow.
+
+Four minutes into its first iteration the router stopped with ``DRT-0255`` (no path found) on
+five nets, all at the M4 pins of the two upper mapping macros (``ram_wdata`` and ``rdata``
+bits of ``g_part[1]`` in both ways). A gap of 0.54 um is not a whole number of M4 tracks
+(0.048 um): it put the upper macros' pins between the tracks, where the router cannot reach
+them.
+
+Seventh run: stacked macros a whole number of tracks apart
+----------------------------------------------------------
+
+The gap is 0.576 um (flow of commit f8c375b): 12 M4 tracks, 9 M6 tracks and 16 M1 and M3
+tracks. In the new floorplan every macro's origin lies at the same fraction of the M4 pitch as
+the unstacked ones (0.75 of a track above the track at 0.012 um), so every macro pin is on a
+track. The run was started from the floorplan near the end of the session (synthesis is
+unchanged), so that its stages up to the global routes are saved for the next session; its
+detailed route needs about two and a half hours at the fifth run's pace, which did not fit.

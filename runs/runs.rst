@@ -107,7 +107,16 @@ SS, hold at FF with ideal clocks), in ps. Overflow is the global placer's final 
      - not kept
      - ``route_window144.rst``
    * - window 144, sixth run: stacked macros two rows apart, fillers of every Vt
-     - started from synthesis at the end of the session
+     - detailed route, stopped by DRT-0255 at off-track macro pins
+     - 0.1 (global route)
+     - 0.0 (global route)
+     - 5.1 (global route)
+     - 0 (global route)
+     - not routed
+     - not kept
+     - ``route_window144.rst``
+   * - window 144, seventh run: stacked macros 0.576 um apart
+     - started from the floorplan at the end of the session
      - not reached
      - not reached
      - not reached

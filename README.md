@@ -13,7 +13,7 @@ The design is **not signed off**. It is placed, clock-tree built and globally ro
 designed floorplan, and on the repaired global routes it meets setup (+0.1 ps) and hold
 (+5.1 ps at FF) in `func` with no overflow; its netlist passes equivalence, RTL matching, the
 gate-level bench and the crossings check. The fifth run's detailed route converged to four
-router markers, but its database was lost when fill stopped; the sixth run, with those four
+router markers, but its database was lost when fill stopped; the seventh run, with those four
 markers' cause removed, has not yet been routed (see below), so the ECO, GDS and the full
 sign-off run are still to come. The
 specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
@@ -27,7 +27,8 @@ from a report, a review row or a failing test.
 
 Figures come from the RTL of commit 32c83b5 and the runs named in the last column: the fourth
 routing run (flow of commit c86782f) and the fifth (flow of commit c9a7347), both recorded in
-`runs/route_window144.rst`. The sixth run (flow of commit 18a7a7c) has no figures yet.
+`runs/route_window144.rst`. The sixth run (flow of commit 18a7a7c) stopped in detailed
+routing, and the seventh (flow of commit f8c375b) has no figures yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -66,10 +67,12 @@ Open, in order:
 1. A routed database. The fifth run's detailed route fell from 30,447 router markers after
    the first iteration to 4,288, 3,103, 112 and then 4, in 3 h 8 min with 14 threads; the four
    were M4 spacing at the lowest pin of each macro stacked flush on another. Fill then stopped
-   (`DPL-0050`: only RVT fillers were named) and the routed database was not written. The
-   sixth run stacks the macros two rows apart, fills with every Vt's fillers and writes the
-   routed wires before fill (`runs/route_window144.rst`); its detailed route needs about two
-   and a half hours and has not run. Then the ECO (func, then shift), fill and GDS.
+   (`DPL-0050`: only RVT fillers were named) and the routed database was not written. Fill
+   now names every Vt's fillers and the routed wires are written before fill. The sixth run
+   stacked the macros two rows (0.54 um) apart, which put the upper macros' M4 pins off the
+   tracks, and its router stopped (`DRT-0255`); the seventh stacks them 0.576 um apart, a whole
+   number of tracks (`runs/route_window144.rst`). Its detailed route needs about two and a
+   half hours and has not run. Then the ECO (func, then shift), fill and GDS.
 2. The full sign-off run in all four modes at SS and FF, with the drop at the bump feed points,
    and its record in `runs/signoff.csv`; the hand-off views from the final database.
 3. The scan shift simulation and target checks on the routed design, through `make signoff`.
