@@ -307,6 +307,23 @@ Seventh run: stacked macros a whole number of tracks apart
 The gap is 0.576 um (flow of commit f8c375b): 12 M4 tracks, 9 M6 tracks and 16 M1 and M3
 tracks. In the new floorplan every macro's origin lies at the same fraction of the M4 pitch as
 the unstacked ones (0.75 of a track above the track at 0.012 um), so every macro pin is on a
-track. The run was started from the floorplan near the end of the session (synthesis is
-unchanged), so that its stages up to the global routes are saved for the next session; its
-detailed route needs about two and a half hours at the fifth run's pace, which did not fit.
+track. Rebuilt from the floorplan (synthesis is unchanged). The floorplan check passes (24
+chains of 773 to 774 flops, 50.1% at the floorplan), as does ``signoff run --early`` on its
+global placement (lock, placement, exceptions, constrained, sdc). After the tree, setup at SS
+read -1.7 ps and hold at FF +9.8 ps. From ``route.rpt``::
+
+   setup_wns_slow_cts -1.7
+   global_route_overflow_cells 0
+   setup_wns_slow_global -108.6
+   setup_tns_slow_global -3536.6
+   hold_wns_fast_global -13.3
+   global_route_overflow_cells_repaired 0
+   setup_wns_slow_repaired 0.9
+   setup_tns_slow_repaired 0.0
+   hold_wns_fast_repaired 5.0
+   hold_wns_fast_scan_en_free_repaired -27.6
+
+Setup and hold in ``func`` are met on the repaired global routes with no overflow, so its
+detailed route has started from ``route_global.odb``. It needs about two and a half hours at
+the fifth run's pace and did not fit in the session; whether the four spacing markers and the
+off-track pins are gone is not yet measured.

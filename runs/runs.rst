@@ -116,11 +116,11 @@ SS, hold at FF with ideal clocks), in ps. Overflow is the global placer's final 
      - not kept
      - ``route_window144.rst``
    * - window 144, seventh run: stacked macros 0.576 um apart
-     - started from the floorplan at the end of the session
-     - not reached
-     - not reached
-     - not reached
-     - not reached
+     - global route; detailed route started, not finished
+     - 0.9 (global route)
+     - 0.0 (global route)
+     - 5.0 (global route)
+     - 0 (global route)
      - not routed
      - not kept
      - ``route_window144.rst``

@@ -28,7 +28,7 @@ from a report, a review row or a failing test.
 Figures come from the RTL of commit 32c83b5 and the runs named in the last column: the fourth
 routing run (flow of commit c86782f) and the fifth (flow of commit c9a7347), both recorded in
 `runs/route_window144.rst`. The sixth run (flow of commit 18a7a7c) stopped in detailed
-routing, and the seventh (flow of commit f8c375b) has no figures yet.
+routing; the seventh (flow of commit f8c375b) has figures at global route only.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -71,8 +71,9 @@ Open, in order:
    now names every Vt's fillers and the routed wires are written before fill. The sixth run
    stacked the macros two rows (0.54 um) apart, which put the upper macros' M4 pins off the
    tracks, and its router stopped (`DRT-0255`); the seventh stacks them 0.576 um apart, a whole
-   number of tracks (`runs/route_window144.rst`). Its detailed route needs about two and a
-   half hours and has not run. Then the ECO (func, then shift), fill and GDS.
+   number of tracks, and meets setup (+0.9 ps) and hold (+5.0 ps at FF) in `func` on its
+   repaired global routes with no overflow (`runs/route_window144.rst`). Its detailed route
+   needs about two and a half hours and has not finished. Then the ECO (func, then shift), fill and GDS.
 2. The full sign-off run in all four modes at SS and FF, with the drop at the bump feed points,
    and its record in `runs/signoff.csv`; the hand-off views from the final database.
 3. The scan shift simulation and target checks on the routed design, through `make signoff`.
