@@ -157,6 +157,12 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	klayout -zz -r flow/stream_gds.py -rd def=$(BUILD)/final.def -rd gds=$@ -rd platform=$(PLATFORM_DIR) \
 	  > $(BUILD)/final_gds.log 2>&1 || { tail -n 20 $(BUILD)/final_gds.log; exit 1; }
 
+# picture of the final GDS, shrunk for runs/
+.PHONY: final-image
+final-image: $(BUILD)/final.gds flow/gds_image.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds_image.py -rd gds=$(BUILD)/final.gds -rd image=$(BUILD)/final.png > $(BUILD)/gds_image.log 2>&1
+	convert $(BUILD)/final.png -trim +repage -resize 900x -colors 128 runs/final.png
+
 # checks on the placed design
 check-floorplan: $(BUILD)/global_place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/floorplan.facts $(BUILD)/global_place.facts

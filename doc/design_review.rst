@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work by reviewers who had no part
-in it, and a second set of cases was worked through later. Each row gives the failing case, its
+The review findings on the plan, checked against the requirements before design work (rows R1
+to R13), and a second set of failing cases worked through later (rows S1 to S5). Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it. Outcomes are those
 of the bench and project scripts at the commit that the README names.
 

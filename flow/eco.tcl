@@ -31,8 +31,15 @@ foreach inst [$block getInsts] {
 # Repair
 remove_fillers
 global_route -start_incremental
+# On the routed design setup is repaired by resizing and Vt swap only: new buffers, clones and
+# removed buffers need a buffer tree built from the global routes, which the incremental global
+# route of a routed database does not hold for every net (RSZ-0074 on the seventh run).
+# The slew and capacitance limits come first: repair on the global routes can leave a net
+# unbuffered (on the seventh run an INVx1 drove 55 macro inputs, 308 fF, 3.9 ns of slew).
 if {$mode eq "func"} {
-  repair_timing -setup -skip_pin_swap -max_passes 10
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -max_passes 10
 }
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 3 -max_buffer_percent 5

@@ -152,15 +152,21 @@ def main():
     hold_pct = 100.0 * hold_area / cell_area
     misnamed = [f"{master['hold']} x {master['name']}" for master in facts["masters"] if master["hold"] and not master["buffer"]]
 
-    utilization_pct = 100.0 * (cell_area + physical_area + macro_area) / core_area
+    # Filler cells only close the rows after routing, so utilization leaves them out; taps,
+    # decap, end caps and diodes stay in.
+    fill_area = sum(master["count"] * master["area"] for master in physical if master["type"] == "CORE_SPACER")
+    placed_physical_area = physical_area - fill_area
+    utilization_pct = 100.0 * (cell_area + placed_physical_area + macro_area) / core_area
     free_area = core_area - macro_area
-    cell_utilization_pct = 100.0 * (cell_area + physical_area) / free_area if free_area > 0 else float("nan")
+    cell_utilization_pct = 100.0 * (cell_area + placed_physical_area) / free_area if free_area > 0 else float("nan")
 
     print(f"  database {facts.get('database', '(not named)')}")
     print(f"  logic instances {instances} (LVT {by_vt['LVT']}, RVT {by_vt['RVT']}, SLVT {by_vt['SLVT']}), "
           f"macros {sum(master['count'] for master in macros)}, taps and fill {sum(master['count'] for master in physical)}")
-    print(f"  areas in um2: cells {cell_area:.1f}, taps and fill {physical_area:.1f}, macros {macro_area:.1f}, core {core_area:.1f}")
-    print(f"  utilization {utilization_pct:.2f}% of the core, standard cells {cell_utilization_pct:.2f}% of the area beside the macros")
+    print(f"  areas in um2: cells {cell_area:.1f}, taps and fill {physical_area:.1f} (fill {fill_area:.1f}), "
+          f"macros {macro_area:.1f}, core {core_area:.1f}")
+    print(f"  utilization without fill {utilization_pct:.2f}% of the core, standard cells "
+          f"{cell_utilization_pct:.2f}% of the area beside the macros")
     shown = sorted(facts["buffers"].items(), key=lambda item: -item[1])[:8]
     print("  buffers by name: " + (", ".join(f"{prefix} {count}" for prefix, count in shown) or "none"))
     if misnamed:
@@ -173,7 +179,7 @@ def main():
     ]
     for passed, text in results:
         print(f"  {'pass' if passed else 'FAIL'}: {text}")
-    figure = "; ".join(text for _, text in results) + f"; utilization {utilization_pct:.1f}%"
+    figure = "; ".join(text for _, text in results) + f"; utilization without fill {utilization_pct:.1f}%"
     if all(passed for passed, _ in results):
         print(f"PASS check_targets: {figure}")
     else:
