@@ -89,11 +89,19 @@ flush $report
 # The router can stop on a pin that lost its access point next to a changed cell
 # (DRT-1231), on a net that was not touched. That net and the others of its cell then lose
 # their wires too, and the router runs again, up to four times.
+# The error that reaches Tcl holds only the message's number, so the router's output is
+# caught and printed to find the pin; with_output_to_variable returns the error's text
+# rather than raising it, so the output is searched for the error.
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build/eco_${mode}_drc.rpt -droute_end_iter 64} message]} {
+  set routed ""
+  set message [with_output_to_variable routed {
+    detailed_route -output_drc $build/eco_${mode}_drc.rpt -droute_end_iter 64
+  }]
+  puts $routed
+  if {![regexp {\[ERROR [A-Z]+-[0-9]+\]} $routed]} {
     break
   }
-  if {$attempt >= 4 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> pin_inst]} {
+  if {$attempt >= 4 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $routed -> pin_inst]} {
     error "eco: detailed_route failed: $message"
   }
   set inst [$block findInst $pin_inst]
