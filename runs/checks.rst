@@ -26,11 +26,11 @@ repository.
      - the table sweep stopped after reset (1,240 unknown samples on the elaborated copy)
    * - ``scripts/check_targets.py``
      - SLVT at most 35% of instances, hold buffers under 8% of cell area, utilization
-     - pass on the placed database: SLVT 0.2%; no hold repair yet, so the hold-buffer share is not yet a measurement
+     - pass on the seventh run's routed database: SLVT 0.4% of 82,986 instances, hold buffers 2.57% of cell area (3,343), 56.7% utilization without fill
      - 40% of the cells swapped to SLVT; 12,000 added hold delay cells (9.45%); a garbled report line; a missing database
    * - ``scripts/scan_shift_sim.py``
      - a pattern loaded and unloaded through every chain of the stitched netlist, across each lockup latch
-     - pass on the placed netlist at window 144: 24 of 24 chains intact, 18,782 bits unloaded, 4 probes around the 2 lockup latches with 0 errors
+     - pass on the seventh run's routed netlist: 24 of 24 chains intact, 18,782 bits unloaded, 4 probes around the 2 lockup latches with 0 errors
      - scan enable tied low on the flop after a lockup latch (23 of 24 chains, 757 errors)
 
 Port-register skew is measured by the sign-off command's clock check, so the project has no

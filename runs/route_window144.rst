@@ -324,6 +324,52 @@ read -1.7 ps and hold at FF +9.8 ps. From ``route.rpt``::
    hold_wns_fast_scan_en_free_repaired -27.6
 
 Setup and hold in ``func`` are met on the repaired global routes with no overflow, so its
-detailed route has started from ``route_global.odb``. It needs about two and a half hours at
-the fifth run's pace and did not fit in the session; whether the four spacing markers and the
-off-track pins are gone is not yet measured.
+detailed route started from ``route_global.odb``.
+
+Detailed routing of the seventh run
+-----------------------------------
+
+Rebuilt from synthesis on a new machine with the same flow (commit f8c375b) and the same
+thread count; every figure up to the global routes came out as above, to the tenth of a
+picosecond. The detailed route (14 threads, peak 38.3 GB) ended with no marker, from
+``detail_route.log``::
+
+   iteration      0       1       2    3   4   5   6   7
+   markers   30,532   4,391   3,372   71   5   4   4   0
+   minutes       17      25      14    7   1   0   0   2     66 in all
+
+No ``DRT-0255`` stopped it: every pin of the upper macros was reached. The fifth run's four
+M4 spacing markers at the stacked macros' lowest pins did not appear. The four markers held
+through iterations 5 and 6 were of another kind, all on M3 against a supply rail (one short
+and three spacing, ``route_drc.rpt-5.rpt`` and ``-6.rpt``), and the eighth iteration cleared
+them.
+Wire length 1.105 m, 995,417 vias. Fill then placed the fillers of all three Vt and wrote
+``route.odb``; ``make final FINAL_FROM=route`` streamed the GDS from it (160 cells).
+
+
+ECO on the seventh run's routed database
+----------------------------------------
+
+``make eco`` (8 threads) on ``route.odb``, ``func`` round. Three attempts this session:
+
+1. Flow of commit c401a4d: the flow's extraction of the routed wires read setup -47.6 ps at SS
+   (89 to 93 endpoints) and hold -2.0 ps at FF. ``repair_timing -setup`` stopped in its first
+   pass with ``RSZ-0074`` (no buffer tree from the global routes for net ``_041629_``): the
+   incremental global route of a routed database does not hold every net. Setup repair on the
+   routed design now resizes and swaps Vt only.
+2. The same, with resizing and Vt swap only: setup went from -47.6 ps to +0.03 ps (132 cells
+   resized, 87 of them to a faster Vt) and hold to +3.5 ps with 7 hold buffers; 114 cells
+   changed, 314 nets to route again. The router's first iteration needed 34 GB, and the run
+   was killed for memory beside the sign-off run.
+3. With ``repair_design`` first (commit f528dd5): 221 slew misses, 300 buffers inserted in 217
+   nets and 23 cells resized; then setup +0.03 ps (119 cells resized, 77 to a faster Vt) and
+   hold +3.5 ps (8 hold buffers); 425 cells changed, 819 nets to route again. The router took
+   32 and 31 minutes for its first two iterations over the whole die (8,517 and then 2,208
+   markers, peak 40.1 GB) and then stopped with ``DRT-1231`` (``tenant_pipe[1][179]/D`` has
+   no access point). The stage's retry loop did not catch it: the error that reaches Tcl
+   holds only the message's number, so the pin's name was never found. The loop now catches
+   the router's output and searches that (tried on a made-up ``DRT-1231`` message, which gave
+   the instance ``tenant_pipe\[1\]\[179\]``); it has not yet run on the routed database.
+
+No ECO database was written this session, and the ``shift`` round did not run. At about an
+hour a round, the two rounds and their retries did not fit beside the sign-off runs.

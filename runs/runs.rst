@@ -116,11 +116,11 @@ SS, hold at FF with ideal clocks), in ps. Overflow is the global placer's final 
      - not kept
      - ``route_window144.rst``
    * - window 144, seventh run: stacked macros 0.576 um apart
-     - global route; detailed route started, not finished
-     - 0.9 (global route)
-     - 0.0 (global route)
-     - 5.0 (global route)
+     - routed, GDS and full sign-off run; ECO stopped by DRT-1231
+     - -47.6 (sign-off, routed)
+     - -1,263 (sign-off, routed)
+     - -2.0 (sign-off, routed)
      - 0 (global route)
-     - not routed
-     - not kept
-     - ``route_window144.rst``
+     - 0 router markers; sign-off ``drc`` pass
+     - 13,274 (routed)
+     - ``route_window144.rst``, ``signoff_window144.rst``
