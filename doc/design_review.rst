@@ -34,7 +34,7 @@ of the bench and project scripts at the commit that the README names.
      - serious
      - Macro input hold at FF: 50 ps plus 8 ps against about 40 ps of clock-to-output, about -18 ps on 1,776 inputs.
      - Macro clocks early where setup allows, one delay cell per remaining input, counted in the hold-buffer figure.
-     - clock tree and repair on the global routes (``route_window144.rst``): SRAM clocks 29 to 56 ps before the flop mean in the second run's tree, hold +5.1 ps at FF in ``func`` in the fourth and fifth runs, hold buffers 2.54% of cell area in the fourth; sign-off at FF on the routed design not yet run
+     - sign-off on the seventh run's routed design without the ECO (``signoff_window144.rst``): hold in ``func`` at FF misses on 2 endpoints, both flop scan inputs (``tenant_cmd_wdata[108]/SI`` -2.0 ps, ``[62]/SI`` -0.2 ps), no macro input among them; hold buffers 2.57% of cell area. Open until the ECO lands
    * - R5
      - moderate
      - A length fault in a long frame shows at TLAST after its first beats have left.
@@ -64,12 +64,12 @@ of the bench and project scripts at the commit that the README names.
      - moderate
      - ``scan_en`` held in every mode, so its 10,000-load net was never timed.
      - ``scan_en`` free in ``shift`` with its 4.0 ns input delay.
-     - ``shift`` timing at both corners: not yet run on the routed design. On the fifth run's repaired global routes (``route_window144.rst``), hold with ``scan_en`` free is -37.0 ps at FF, which the ECO stage repairs with the ``shift`` constraints
+     - sign-off ``shift`` timing on the seventh run's routed design without the ECO (``signoff_window144.rst``): ``scan_en`` is timed, setup met; hold misses by 292.7 ps at SS and 188.7 ps at FF (61 and 82 endpoints), for the ECO's ``shift`` round, which has not run. Open
    * - R11
      - moderate
      - Adding ``macro_mw`` counts each macro twice; the bump lattice gives about 3% against 2.4%.
      - No ``macro_mw``; bumps stated per rail; M8 and M9 sized from the first power run.
-     - sign-off ``ir`` with the bump feed points (``signoff/bumps.toml``): not yet run on the routed design
+     - sign-off ``power`` and ``ir`` with the bump feed points (``signoff/bumps.toml``) on the seventh run's routed design (``signoff_window144.rst``): pass, worst static drop VDD 2.05% and VSS 2.38% of 0.70 V at the workload's 92.5 mW, against the 2.4% limit
    * - R12
      - moderate
      - An IPv4 packet without DF whose IPv6 form exceeds 1,280 bytes must be fragmented, which the pipe cannot do.
