@@ -16,7 +16,7 @@ export TERM ?= xterm
 SDC := flow/sdc/func.sdc flow/sdc/clocks.sdc flow/sdc/ports.sdc flow/sdc/scan_idle.sdc flow/sdc/crossings.sdc
 MODES := func shift capture bist
 
-.PHONY: synth floorplan pdn global_place place cts route eco final bumps check-floorplan check-modes ci-flow clean FORCE
+.PHONY: synth floorplan pdn global_place place cts route eco eco_fix final bumps check-floorplan check-modes ci-flow clean FORCE
 FORCE:
 
 synth: $(BUILD)/synth.v
@@ -122,21 +122,49 @@ $(BUILD)/cts.png: $(BUILD)/cts.odb flow/cts_image.tcl
 bumps: $(BUILD)/pdn.odb
 	$(OPENROAD) flow/bumps.tcl > $(BUILD)/bumps.log 2>&1 || { tail -n 20 $(BUILD)/bumps.log; exit 1; }
 
-# ECO on the routed database in two rounds: setup and hold in func, then hold in shift
-# mode, which also holds the capture and BIST paths. Each round reads the SPEF of its input,
-# extracted in a session of its own.
+# ECO on the routed database in one round: port buffers, split clock leaves, slew, setup and
+# hold in func and hold in the test modes (flow/eco.tcl), then a new detailed route of the
+# whole die in a session of its own (flow/eco_route.tcl). The repair reads the SPEF of its
+# input, extracted in a session of its own.
 $(BUILD)/eco.sum: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/setup.tcl flow/sdc/shift.sdc $(SDC),)
+	$(call stamp,$(BUILD)/route.odb flow/eco.tcl flow/eco_route.tcl flow/eco_views.tcl flow/extract.tcl flow/port_nets.tcl flow/setup.tcl $(SDC),)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.sum
-	EXTRACT_IN=$(BUILD)/route.odb EXTRACT_SPEF=$(BUILD)/route.spef $(OPENROAD) flow/extract.tcl > $(BUILD)/eco_extract_func.log 2>&1 || { tail -n 20 $(BUILD)/eco_extract_func.log; exit 1; }
-	ECO_MODE=func ECO_IN=$(BUILD)/route.odb ECO_SPEF=$(BUILD)/route.spef ECO_OUT=$(BUILD)/eco_func.odb \
-	  $(OPENROAD) flow/eco.tcl > $(BUILD)/eco_func.log 2>&1 || { tail -n 20 $(BUILD)/eco_func.log; exit 1; }
-	@cat $(BUILD)/eco_func.rpt
-	EXTRACT_IN=$(BUILD)/eco_func.odb EXTRACT_SPEF=$(BUILD)/eco_func.spef $(OPENROAD) flow/extract.tcl > $(BUILD)/eco_extract_shift.log 2>&1 || { tail -n 20 $(BUILD)/eco_extract_shift.log; exit 1; }
-	ECO_MODE=shift ECO_IN=$(BUILD)/eco_func.odb ECO_SPEF=$(BUILD)/eco_func.spef ECO_OUT=$@ \
-	  $(OPENROAD) flow/eco.tcl > $(BUILD)/eco_shift.log 2>&1 || { tail -n 20 $(BUILD)/eco_shift.log; exit 1; }
-	@cat $(BUILD)/eco_shift.rpt
+	EXTRACT_IN=$(BUILD)/route.odb EXTRACT_SPEF=$(BUILD)/route.spef $(OPENROAD) flow/extract.tcl > $(BUILD)/eco_extract.log 2>&1 || { tail -n 20 $(BUILD)/eco_extract.log; exit 1; }
+	ECO_IN=$(BUILD)/route.odb ECO_SPEF=$(BUILD)/route.spef \
+	  $(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -n 20 $(BUILD)/eco.log; exit 1; }
+	ECO_OUT=$@ $(OPENROAD) flow/eco_route.tcl > $(BUILD)/eco_route.log 2>&1 || { tail -n 20 $(BUILD)/eco_route.log; exit 1; }
+	@cat $(BUILD)/eco.rpt
+
+# Second ECO round on the first round's routed database (flow/eco_fix.tcl): the last setup
+# and hold misses, with only the changed nets routed again by flow/eco_route.tcl in a folder
+# of its own.
+ECO_FIX := $(BUILD)/eco_fix
+eco_fix: $(BUILD)/eco_fix.odb
+$(BUILD)/eco_fix.sum: $(BUILD)/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco.odb flow/eco_fix.tcl flow/eco_route.tcl flow/eco_views.tcl flow/extract.tcl flow/port_nets.tcl flow/setup.tcl $(SDC),)
+
+$(ECO_FIX)/eco_placed.odb: $(BUILD)/eco_fix.sum
+	@mkdir -p $(ECO_FIX)
+	EXTRACT_IN=$(BUILD)/eco.odb EXTRACT_SPEF=$(ECO_FIX)/eco.spef $(OPENROAD) flow/extract.tcl > $(ECO_FIX)/extract.log 2>&1 || { tail -n 20 $(ECO_FIX)/extract.log; exit 1; }
+	BUILD=$(ECO_FIX) ECO_IN=$(BUILD)/eco.odb ECO_SPEF=$(ECO_FIX)/eco.spef \
+	  $(OPENROAD) flow/eco_fix.tcl > $(ECO_FIX)/eco_fix.log 2>&1 || { tail -n 20 $(ECO_FIX)/eco_fix.log; exit 1; }
+
+$(BUILD)/eco_fix.odb: $(ECO_FIX)/eco_placed.odb
+	BUILD=$(ECO_FIX) ECO_OUT=$@ $(OPENROAD) flow/eco_route.tcl > $(ECO_FIX)/eco_route.log 2>&1 || { tail -n 20 $(ECO_FIX)/eco_route.log; exit 1; }
+	@cat $(ECO_FIX)/eco.rpt
+
+# the flow's own timing of a routed database (TIMING_FROM=eco or eco_fix), with every
+# failing endpoint, from a SPEF extracted in a session of its own
+TIMING_FROM ?= eco
+.PHONY: eco-timing
+eco-timing: $(BUILD)/$(TIMING_FROM).odb
+	EXTRACT_IN=$< EXTRACT_SPEF=$(BUILD)/$(TIMING_FROM)_timing.spef $(OPENROAD) flow/extract.tcl > $(BUILD)/$(TIMING_FROM)_timing_extract.log 2>&1 || { tail -n 20 $(BUILD)/$(TIMING_FROM)_timing_extract.log; exit 1; }
+	TIMING_IN=$< TIMING_SPEF=$(BUILD)/$(TIMING_FROM)_timing.spef $(OPENROAD) flow/eco_timing.tcl \
+	  > $(BUILD)/$(TIMING_FROM)_timing.log 2>&1 || { tail -n 20 $(BUILD)/$(TIMING_FROM)_timing.log; exit 1; }
+	grep -v -e '^\[' -e '^OpenROAD' -e '^Features' -e '^This program' -e '^Components' \
+	  $(BUILD)/$(TIMING_FROM)_timing.log > $(BUILD)/$(TIMING_FROM)_timing.rpt
+	@cat $(BUILD)/$(TIMING_FROM)_timing.rpt
 
 # congestion map of the repaired global routes, trimmed and shrunk for runs/
 .PHONY: congestion-image
@@ -148,7 +176,7 @@ congestion-image: $(BUILD)/route_global.odb flow/congestion_image.tcl
 # routed database as it is, for a first sign-off run while the ECO is open
 FINAL_FROM ?= eco
 $(BUILD)/final.sum: $(BUILD)/$(FINAL_FROM).odb FORCE
-	$(call stamp,$(BUILD)/$(FINAL_FROM).odb flow/final.tcl flow/stream_gds.py flow/setup.tcl,$(FINAL_FROM))
+	$(call stamp,$(BUILD)/$(FINAL_FROM).odb flow/final.tcl flow/port_nets.tcl flow/stream_gds.py flow/setup.tcl,$(FINAL_FROM))
 
 $(BUILD)/final.odb: $(BUILD)/final.sum
 	FINAL_IN=$(BUILD)/$(FINAL_FROM).odb $(OPENROAD) flow/final.tcl > $(BUILD)/final.log 2>&1 || { tail -n 20 $(BUILD)/final.log; exit 1; }
