@@ -34,7 +34,7 @@ of the bench and project scripts at the commit that the README names.
      - serious
      - Macro input hold at FF: 50 ps plus 8 ps against about 40 ps of clock-to-output, about -18 ps on 1,776 inputs.
      - Macro clocks early where setup allows, one delay cell per remaining input, counted in the hold-buffer figure.
-     - sign-off on the seventh run's routed design without the ECO (``signoff_window144.rst``): hold in ``func`` at FF misses on 2 endpoints, both flop scan inputs (``tenant_cmd_wdata[108]/SI`` -2.0 ps, ``[62]/SI`` -0.2 ps), no macro input among them; hold buffers 2.57% of cell area. Open until the ECO lands
+     - sign-off on the first ECO round's routed database (``signoff_window144.rst``, third run): no macro input misses hold at SS, TT or FF in any mode; hold in ``func`` misses on 1 to 3 flop scan inputs (worst ``tenant_cmd_wdata[118]/SI`` -22.9 ps at FF, behind a clock leaf that the ECO split); hold buffers 2.77% of cell area. Open until that miss is repaired
    * - R5
      - moderate
      - A length fault in a long frame shows at TLAST after its first beats have left.
@@ -64,7 +64,7 @@ of the bench and project scripts at the commit that the README names.
      - moderate
      - ``scan_en`` held in every mode, so its 10,000-load net was never timed.
      - ``scan_en`` free in ``shift`` with its 4.0 ns input delay.
-     - sign-off ``shift`` timing on the seventh run's routed design without the ECO (``signoff_window144.rst``): ``scan_en`` is timed, setup met; hold misses by 292.7 ps at SS and 188.7 ps at FF (61 and 82 endpoints), for the ECO's ``shift`` round, which has not run. Open
+     - sign-off ``shift`` timing on the first ECO round's routed database (``signoff_window144.rst``, third run): ``scan_en`` is timed on both edges, setup met; hold misses by 27.9 ps at SS on 11 endpoints (-292.7 ps before the ECO): from ``scan_in[2]`` to a counter's scan input, the split-leaf register above, and ``scan_en`` pins of the counters by up to 10 ps. Open until those are repaired
    * - R11
      - moderate
      - Adding ``macro_mw`` counts each macro twice; the bump lattice gives about 3% against 2.4%.

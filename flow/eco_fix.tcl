@@ -32,13 +32,45 @@ repair_design -slew_margin 10 -cap_margin 10
 test_view 0
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -max_passes 10
+
+# Setup in BIST and capture mode, which func leaves out: func holds the BIST select off, so
+# the BIST write data that fan out to every macro's wd_in were never repaired for setup (the
+# first round's sign-off run: -186.5 ps in bist and -206.6 ps in capture at SS, from bist[1]
+# and u_mbist.selected through a chain of BUFx2). BIST view: the BIST select on (its flop's
+# QN low), test mode off. Capture view: test mode on, the BIST select free, and the resets'
+# input delays of the test modes (flow/sdc/test_resets.sdc).
+set_case_analysis 0 [get_pins u_mbist.selected/QN]
+puts $report [format "bist_setup_wns_slow_before %.1f" [sta::worst_slack -max -corner slow]]
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -max_passes 10
+puts $report [format "bist_setup_wns_slow_repaired %.1f" [sta::worst_slack -max -corner slow]]
+unset_case_analysis [get_pins u_mbist.selected/QN]
+set_case_analysis 0 [get_pins test_mode/QN]
+source flow/sdc/test_resets.sdc
+puts $report [format "capture_setup_wns_slow_before %.1f" [sta::worst_slack -max -corner slow]]
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -max_passes 10
+puts $report [format "capture_setup_wns_slow_repaired %.1f" [sta::worst_slack -max -corner slow]]
+set_case_analysis 1 [get_pins test_mode/QN]
+set_case_analysis 1 [get_pins u_mbist.selected/QN]
+puts $report [format "setup_wns_slow_repaired %.1f" [sta::worst_slack -max -corner slow]]
+flush $report
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 # In the test view scan_en is timed for setup against the 1 ns func clocks, which shift mode
 # times at 10 ns, so every scan_en path reads as a setup miss and hold repair would refuse
 # to delay one (the first round's ECO left 7 scan_en pins at -9 to -11 ps so).
+# The scan ports' hold, which func leaves out and shift times from their input and output
+# delays (the first round's sign-off run: scan_in[2] to a counter's SI, -27.9 ps at SS in
+# shift), is timed here too.
 test_view 1
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -allow_setup_violations
+puts $report [format "test_and_scan_port_hold_wns_fast_repaired %.1f" [sta::worst_slack -min -corner fast]]
+puts $report [format "test_and_scan_port_hold_wns_slow_repaired %.1f" [sta::worst_slack -min -corner slow]]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 test_view 0
 set_dont_use {HB*xp67_ASAP7_75t_*}
 

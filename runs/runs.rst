@@ -124,3 +124,12 @@ SS, hold at FF with ideal clocks), in ps. Overflow is the global placer's final 
      - 0 router markers; sign-off ``drc`` pass
      - 13,274 (routed)
      - ``route_window144.rst``, ``signoff_window144.rst``
+   * - window 144, seventh run, first ECO round (whole die routed again)
+     - ECO routed, GDS and full sign-off run
+     - -8.7 (sign-off)
+     - -11.8 (sign-off)
+     - -22.9 (sign-off)
+     - 0 (global route)
+     - 0 router markers; sign-off ``drc`` pass
+     - 13,335
+     - ``eco_window144.rst``, ``signoff_window144.rst``

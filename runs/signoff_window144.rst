@@ -151,3 +151,97 @@ The command's verdicts:
    * - antenna
      - N/A
      - the kit has no antenna rules
+
+Third run: the ECO's database, first round
+------------------------------------------
+
+``make -j3 signoff SIGNOFF_ARGS=--record`` with the final database, netlist and GDS taken from
+``eco.odb``, the first ECO round of commit 8903c9e (``runs/eco_window144.rst``): port buffers,
+two split clock leaves, slew, setup and hold repair, and a new detailed route of the whole die
+with no marker. The test modes' SDC now give the resets an input delay without a reference pin
+(``flow/sdc/test_resets.sdc``). About 75 minutes in all, 6 sign-off jobs.
+
+The project's checks: ``check_floorplan.py`` pass; ``check_targets.py`` pass (SLVT 0.7% of
+instances, hold buffers 2.77% of cell area with 3,618 cells, utilization without fill 56.9%);
+``scan_shift_sim.py`` on the new netlist pass (24 of 24 chains, 18,782 bits, 4 latch probes,
+0 errors); ``reset_xcheck.py`` pass (0 unknown of 132,886 samples).
+
+The command's verdicts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - check
+     - verdict
+     - figure or cause
+   * - lock, size, structure, design, bench, coverage, equiv, lvs, placement, crossings, rtl, gatesim, power, parasitics, corners, grid, ir, macros, drc, mutants, exceptions, constrained, sdc, routing, goals
+     - pass
+     - power 92.59 mW at the workload; ir VDD 2.05% and VSS 2.37% (limit 2.4%); drc 3 of 3 (the deck on 103 of 513 windows); routing and lvs with 0 opens and 0 shorts
+   * - electrical
+     - fail
+     - 25 of 28: every slew, capacitance and port-buffer item passes in every mode and corner; the three failures are the pending rows of the earlier run that no longer match a miss
+   * - slack
+     - fail
+     - 69 of 88; below
+   * - clocks
+     - open
+     - 40 of 44: clock slew at TT 68.9 ps against 60 at one pin (``tenant_cmd_wdata[232]/CLK``), in every mode; it was 163.4 ps at 14 pins before the ECO
+   * - antenna, rebuilt, frozen, levels, faults, record
+     - N/A
+     - the kit has no antenna rules; nothing rebuilt, frozen or hardened below; 17 figures written to ``runs/signoff.csv``
+
+Verdict SIGNOFF FAIL: beside the misses below, the pending list that the run read still held
+the rows of the second run. ``signoff/pending`` now lists this run's misses instead; no run has
+read it yet.
+
+Slack items that failed, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - worst slack
+     - endpoints missing
+     - worst path
+   * - setup/func/SS
+     - -0.0087
+     - 2
+     - ``u_ingress.g_tree[0].any[14]/QN`` to ``u_parser.fields[93]/D``
+   * - hold/func, capture, bist at SS, TT, FF
+     - -0.0227, -0.0231, -0.0229
+     - 1, 2, 3
+     - ``tenant_cmd_wdata[86]/QN`` to ``tenant_cmd_wdata[118]/SI``
+   * - hold/shift/SS, TT, FF
+     - -0.0279, -0.0270, -0.0259
+     - 11, 12, 13
+     - ``scan_in[2]`` to ``u_table_access.u_counters.low[3][3]/SI``
+   * - setup/capture/SS
+     - -0.2066
+     - 262
+     - ``u_mbist.selected/QN`` to ``u_delay_line.u_bank1_hi.u_ram/wd_in[247]``
+   * - setup/bist/SS
+     - -0.1865
+     - 204
+     - ``bist[1]/QN`` to ``u_delay_line.u_bank1_hi.u_ram/wd_in[247]``
+
+Against the second run: setup in func from -48 to -8.7 ps, hold in shift from -293 to
+-27.9 ps, capture and BIST setup from -1,891 and -1,840 ps to -207 and -187 ps at SS (and
+met at TT and FF), and the capture paths from ``rst_core_n`` met. The func setup and hold
+figures equal the flow's own timing of the same database (``make eco-timing``: -8.7 and
+-22.9 ps) to the tenth of a picosecond.
+
+Causes, read from the reports:
+
+- ``setup/capture/SS`` and ``setup/bist/SS``: the BIST write data fan out from ``bist[1]``
+  and the BIST select to every macro's ``wd_in`` through chains of ``BUFx2`` (32 to 37 fF
+  each at SS). Func holds the BIST select off, so no repair stage has timed these paths for
+  setup; the slew repair of the ECO only bounded their slew.
+- ``hold/shift``: the ECO's test view kept the func constraints' false hold paths at the scan
+  ports, which shift mode times from their input and output delays; the port buffer added at
+  ``scan_in[2]`` sits beside a short path.
+- ``hold`` at ``tenant_cmd_wdata[118]/SI``: a register behind one of the split clock leaves,
+  whose new buffer clocks it 55 ps after its chain neighbour; the ECO's hold repair timed the
+  new leaf nets without parasitics.
+- ``setup/func/SS``: the route of the whole die moved two parser endpoints by more than the
+  ECO's 10 ps setup margin.
