@@ -78,11 +78,18 @@ global_connect
 check_placement -verbose
 write_db $::env(ECO_OUT)
 
-# Figures after the round, from the new wires; the database is already written.
+# Figures after the round, from the new wires; the database is already written. Timed
+# straight after extract_parasitics in this session, the first round read setup +184 ps and
+# hold -34 ps, against -8.7 and -22.9 ps from a SPEF of the same database (which sign-off
+# matched), so the parasitics pass through a SPEF.
 set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
 source flow/eco_views.tcl
 define_process_corner -ext_model_index 0 rules
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/eco_after.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco_after.spef
+}
 figures $report after
 close $report

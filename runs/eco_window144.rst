@@ -76,6 +76,44 @@ After, in the flow's own timing (``make eco-timing``, ``eco_timing.rpt``)::
 - No slew or capacitance miss.
 
 The ``*_after`` lines that ``eco.rpt`` printed at the end of ``flow/eco_route.tcl`` (setup
-+184.2, hold -34.0) are not figures of the routed design: ``extract_parasitics`` in that
-session does not hand its parasitics to the timer, so it timed wires without resistance or
-capacitance. The figures above come from ``make eco-timing`` instead.
++184.2, hold -34.0) are not figures of the routed design: they were timed in the routing
+session straight after ``extract_parasitics``, and disagree with the same database timed from
+a SPEF (above), which the sign-off run matched to the tenth of a picosecond. Why the timer did
+not use the extraction there was not read further; the script now passes the parasitics
+through a SPEF, and the figures above come from ``make eco-timing``.
+
+Round two: ``make eco_fix``
+---------------------------
+
+On the first round's routed database (``eco.odb``), with ``flow/eco_fix.tcl`` for the repair
+and the same ``flow/eco_route.tcl`` in a folder of its own for the route. The causes are those
+that the first round's sign-off run showed (``runs/signoff_window144.rst``, third run); the
+repair adds three views that the first round lacked: setup in the BIST view and in the capture
+view, and the scan ports' hold in the test view. Repair, from ``eco_fix/eco.rpt`` and its log:
+
+- Slew with 10 ps of margin: 23 nets in func (31 buffers), none in the test view beyond the
+  margin.
+- Setup in func with 5 ps of margin: 3 endpoints, 3 cells (1 upsized, 2 Vt swaps).
+- Setup in the BIST view: -186.5 ps on 219 endpoints, the BIST write data through the chains
+  of ``BUFx2``; 10 cells (3 upsized, 7 Vt swaps) took it to +6.9 ps. The capture view then
+  read -11.1 ps on 12 endpoints; 5 cells took it to +6.9 ps.
+- Hold in func: 9 endpoints, 9 buffers (-22.9 to +5.2 ps).
+- Hold in the test view with the scan ports: 10 endpoints (worst
+  ``u_table_access.u_counters.low[3][3]/SI`` from ``scan_in``, -19.4 ps at FF), 4 buffers;
+  +5.2 ps at FF and +15.5 ps at SS after.
+
+53 cells changed and 94 nets lost their wires; every other wire stayed. No overflow on the
+global routes.
+
+Its route did not end in this session. The router, keeping every other wire, took 19 and
+21 min for its first two iterations over the whole die (2,509 and 1,883 markers) and then
+stopped on ``DRT-1231`` at ``tenant_pipe[1][179]/D``, the same pin as in the previous
+session's incremental route. The retry dropped that cell's nets and started again: 23 and
+23 min, 4,404 and 3,766 markers. The run was stopped during the second retry's third
+iteration, since it could not end, be timed and be signed off before this landing. No
+database of the second round exists; the figures above are the repair's, in the flow's own
+timing on global routes for the changed nets.
+
+So an incremental route of this die costs as much per iteration as a route of the whole die
+(17 to 25 min) and is less sure to end; the next round should drop every wire, as the first
+round did, with setup and hold margins that cover the 10 to 20 ps that a new route moves.

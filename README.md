@@ -17,7 +17,8 @@ TT and FF passes every check but `slack` and `clocks`, and the misses are listed
 `signoff/pending` with their figures: setup in `func` misses by 8.7 ps at 2 endpoints, hold by
 23 to 28 ps at 1 to 13 endpoints (scan inputs and scan ports), setup in `capture` and `bist` at
 SS by 207 and 187 ps on the BIST write data to the macros, and clock slew at TT by 8.9 ps at one
-clock pin. A second ECO round for these is written (`make eco_fix`) and has not been signed off.
+clock pin. A second ECO round (`make eco_fix`) repairs all of these but the clock slew in the flow's own
+timing; its route, which keeps the other wires, did not end this session.
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 chip team's notes are in `doc/integration.rst`, and the review table is `doc/design_review.rst`.
 
@@ -82,7 +83,11 @@ Open, in order:
    from the scan ports and at `scan_en` pins (-27.9 ps at SS, 11 endpoints), setup of the BIST
    write data to the macros at SS (`capture` -206.6 ps, `bist` -186.5 ps), and clock slew at
    TT at one pin (68.9 ps against 60). The second ECO round (`make eco_fix`, below) repairs
-   the timing misses in the flow's own view; it has not been signed off.
+   the timing misses in the flow's own view (setup +6.9 ps in func, BIST and capture; hold
+   +5.2 ps at FF with the test modes and scan ports), but its route keeps the other wires,
+   took 19 to 23 min an iteration, stopped once on `DRT-1231` and was stopped before it
+   ended (`runs/eco_window144.rst`). The next attempt drops every wire, as the first round
+   does, with margins for what a new route moves.
 2. No repair stage before the ECO times the BIST write data or the test modes' hold for setup
    and hold repair, and the global-route stage can leave a net unbuffered after
    `repair_timing`; both are repaired only by the ECO. Moving them into the routing stage
