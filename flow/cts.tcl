@@ -96,6 +96,142 @@ set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
 estimate_parasitics -placement
 
+# Port registers' clock arrivals
+# Sign-off holds the registers on port paths within 50 ps of their mean arrival (flow/modes.tcl).
+# The tree builder balances all sinks as one, and a leaf at the die's edge can hang on a long
+# wire from its parent: on the eighth run the leaf buffer of u_ingress.g_tree[0].any[11], at
+# the west edge, took its clock over 77 um of wire from a buffer 50 um to the north and
+# clocked its registers 55 ps after the port registers' mean at SS, on the placed estimate as
+# after routing. Each leaf buffer that clocks a port register more than the limit from the
+# mean is tried in three sizes, on its own parent and on the tree buffers nearest it, and
+# keeps the size and parent that bring its port registers nearest the mean. Only buffers
+# under the same clock port or clock gate are tried.
+proc worst_off {registers mean} {
+  set worst 0.0
+  foreach pair [clock_arrivals $registers] {
+    set worst [expr {max($worst, abs([lindex $pair 0] - $mean))}]
+  }
+  return $worst
+}
+# The buffers above a clock net, and last the first driver that is not a buffer (the clock
+# port's net or a clock gate's output)
+proc clock_path {net} {
+  set path {}
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend path [expr {$driver eq "" ? [$net getName] : [$driver getName]}]
+      return $path
+    }
+    lappend path [[$driver getInst] getName]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+proc balance_port_leaves {limit reach tries} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set registers [port_registers]
+  set arrivals [clock_arrivals $registers]
+  set mean [mean_of $arrivals]
+  # leaf buffers that clock a port register beyond the limit
+  set leaves [dict create]
+  foreach pair $arrivals {
+    lassign $pair arrival inst
+    if {abs($arrival - $mean) <= $limit} continue
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        dict set leaves [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  # tree buffers: clock buffers that drive other clock buffers
+  set nodes {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend nodes $inst
+        break
+      }
+    }
+  }
+  set moved 0
+  foreach leaf [dict values $leaves] {
+    set input [$leaf findITerm A]
+    set home [$input getNet]
+    set own {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend own [$iterm getInst]
+      }
+    }
+    set mine {}
+    foreach inst $own {
+      if {[lsearch -exact $registers $inst] >= 0} {
+        lappend mine $inst
+      }
+    }
+    set best [list [worst_off $mine $mean] $home]
+    set offsets [lmap pair [clock_arrivals $mine] {expr {[lindex $pair 0] - $mean}}]
+    puts [format "cts: leaf %s clocks %d port registers %.1f to %.1f ps from the mean" \
+      [$leaf getName] [llength $mine] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    lassign [$input getAvgXY] found x y
+    set source [lindex [clock_path $home] end]
+    set near {}
+    foreach node $nodes {
+      set net [[$node findITerm Y] getNet]
+      if {$node eq $leaf || $net eq $home} continue
+      lassign [[$node findITerm Y] getAvgXY] found node_x node_y
+      set distance [expr {(abs($node_x - $x) + abs($node_y - $y)) / double($dbu)}]
+      if {$distance > $reach} continue
+      set path [clock_path $net]
+      if {[lindex $path end] eq $source && [lsearch -exact $path [$leaf getName]] < 0} {
+        lappend near [list $distance $net]
+      }
+    }
+    puts "cts: [llength $near] tree buffers within $reach um"
+    set db [ord::get_db]
+    set home_master [[$leaf getMaster] getName]
+    set best [list [lindex $best 0] $home $home_master]
+    set nets [list $home]
+    foreach candidate [lrange [lsort -real -index 0 $near] 0 [expr {$tries - 1}]] {
+      lappend nets [lindex $candidate 1]
+    }
+    foreach net $nets {
+      foreach master {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
+        $input disconnect
+        $input connect $net
+        $leaf swapMaster [$db findMaster $master]
+        estimate_parasitics -placement
+        set off [worst_off $mine $mean]
+        if {$off < [lindex $best 0]} {
+          set best [list $off $net $master]
+        }
+      }
+    }
+    $input disconnect
+    $input connect [lindex $best 1]
+    $leaf swapMaster [$db findMaster [lindex $best 2]]
+    if {[lindex $best 1] ne $home || [lindex $best 2] ne $home_master} {
+      incr moved
+    }
+    puts [format "cts: leaf %s as %s on %s, %.1f ps from the mean" [$leaf getName] \
+      [lindex $best 2] [[lindex $best 1] getName] [lindex $best 0]]
+  }
+  estimate_parasitics -placement
+  return $moved
+}
+set port_skew_built [port_skew]
+set port_leaves_moved [balance_port_leaves 25.0 40.0 6]
+
 # Macro clocks
 # A macro input needs 50 ps of hold and a flop's clock-to-output at the fast corner is about
 # 40 ps, so each SRAM is clocked about 20 ps before its flops. Early arrivals (min) are the
@@ -219,6 +355,9 @@ puts $report [format "setup_tns_slow %.1f" [sta::total_negative_slack -max -corn
 puts $report [format "hold_wns_fast %.1f" [sta::worst_slack -min -corner fast]]
 puts $report [format "hold_wns_slow %.1f" [sta::worst_slack -min -corner slow]]
 puts $report "clock_leaf_buffers $leaf_buffers"
+puts $report [format "port_skew_slow_built %.1f" $port_skew_built]
+puts $report "port_leaves_moved $port_leaves_moved"
+puts $report [format "port_skew_slow %.1f" [port_skew]]
 puts $report [format "clock_pin_slew_slow %.1f" [worst_clock_slew]]
 figures $report cts
 foreach clock {clk_core clk_ctrl tck} {

@@ -107,7 +107,10 @@ puts $report "port_buffers $port_buffers"
 # routed database does not hold for every net (RSZ-0074 on the seventh run). The margins
 # cover the new detailed route of the whole die, which moved setup by up to 19 ps on the
 # seventh run's first ECO.
-repair_design_views -slew_margin 10 -cap_margin 10
+# Slew margin: on the eighth run, at a margin of 10, one pin (wire2898/A, driven by a flop
+# over 29 um, 323.3 ps on the first detailed route) was still 2.5 ps over the limit after the
+# ECO's new route.
+repair_design_views -slew_margin 25 -cap_margin 20
 repair_setup_views -setup_margin 20 -skip_pin_swap -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -max_passes 10
 repair_hold_views -hold_margin 10 -max_buffer_percent 10

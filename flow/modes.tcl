@@ -112,3 +112,85 @@ proc worst_clock_slew {} {
   }
   return $worst
 }
+
+# Registers on port paths
+# Sign-off holds the clock arrival of every register on a port path within 5% of the period
+# (50 ps) of their mean at each corner ('clocks'). These are the registers whose D pin an
+# ingress data port reaches through logic alone, and those that reach an egress data port
+# that way: the AXI-stream ports, which are timed against clk_core. The control port, the
+# TAP, the scan ports, the resets and the clocks are left out.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  foreach direction {INPUT OUTPUT} {
+    set front {}
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {$net ne "NULL" && [$bterm getIoType] eq $direction
+          && [regexp {^(s_axis|m_axis)_} [$bterm getName]]} {
+        lappend front $net
+      }
+    }
+    set seen [dict create]
+    while {[llength $front] > 0} {
+      set next {}
+      foreach net $front {
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+          if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock]} continue
+          if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
+            if {$direction eq "OUTPUT" || [[$iterm getMTerm] getName] eq "D"} {
+              dict set registers [$inst getName] $inst
+            }
+            continue
+          }
+          foreach other [$inst getITerms] {
+            set onward [expr {$direction eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]}]
+            if {$onward && [$other getNet] ne "NULL"} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return [dict values $registers]
+}
+
+# Clock arrivals of registers, as {arrival inst} pairs: the latest rising arrival over the
+# corners, which is the slow corner's
+proc clock_arrivals {registers} {
+  set arrivals {}
+  foreach inst $registers {
+    set pin [get_pins -quiet [$inst getName]/CLK]
+    if {$pin eq ""} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    lappend arrivals [list $arrival $inst]
+  }
+  return $arrivals
+}
+
+proc mean_of {pairs} {
+  set sum 0.0
+  foreach pair $pairs {
+    set sum [expr {$sum + [lindex $pair 0]}]
+  }
+  return [expr {$sum / max(1, [llength $pairs])}]
+}
+
+# Largest distance of a port register's clock arrival from their mean at the slow corner
+proc port_skew {} {
+  set arrivals [clock_arrivals [port_registers]]
+  set mean [mean_of $arrivals]
+  set worst 0.0
+  foreach pair $arrivals {
+    set worst [expr {max($worst, abs([lindex $pair 0] - $mean))}]
+  }
+  return $worst
+}

@@ -99,8 +99,14 @@ if {$routed} {
   # The repairs run on the global routes as they stand, and only legalisation runs inside
   # the incremental global route. With the repairs inside it, hold repair in the test view
   # (4,713 endpoints) had not finished its first pass after 30 minutes.
+  # Slew margin: on the eighth run, 32 pins that this repair left under 90% of the limit
+  # on the global routes (margin 10) came out of the detailed route up to 49 ps (15%) over
+  # it, most of them long nets from one small inverter (an INVx1 driving 87 um to
+  # beat_in[136]/D, 369 ps against 320), and called for the ECO and a second route of the
+  # whole die. A margin of a quarter of the limit holds such pins 48 ps further below it,
+  # which covers the largest overshoot seen there if the route moves them no more.
   set_dont_use {*_ASAP7_75t_SL}
-  repair_design_views -slew_margin 10 -cap_margin 10
+  repair_design_views -slew_margin 25 -cap_margin 20
   unset_dont_use {*_ASAP7_75t_SL}
   global_route -start_incremental
   detailed_placement
@@ -108,6 +114,12 @@ if {$routed} {
 
   estimate_parasitics -global_routing
   repair_setup_views -setup_margin $setup_margin -skip_pin_swap -max_passes 10
+  repair_hold_views -hold_margin $hold_margin -max_buffer_percent 30
+  # Nets that setup and hold repair made or resized since the pass above, then hold again
+  # where that sped a path up
+  set_dont_use {*_ASAP7_75t_SL}
+  repair_design_views -slew_margin 25 -cap_margin 20
+  unset_dont_use {*_ASAP7_75t_SL}
   repair_hold_views -hold_margin $hold_margin -max_buffer_percent 30
   global_route -start_incremental
   detailed_placement
