@@ -103,9 +103,10 @@ estimate_parasitics -placement
 # the west edge, took its clock over 77 um of wire from a buffer 50 um to the north and
 # clocked its registers 55 ps after the port registers' mean at SS, on the placed estimate as
 # after routing. Each leaf buffer that clocks a port register more than the limit from the
-# mean is tried in three sizes, on its own parent and on the tree buffers nearest it, and
-# keeps the size and parent that bring its port registers nearest the mean. Only buffers
-# under the same clock port or clock gate are tried.
+# mean is tried on up to six tree buffers within 80 um whose arrival, with the wire's, comes
+# nearest what it needs, and keeps the parent that brings its port registers nearest the
+# mean; if they are still beyond the limit, a larger leaf buffer is tried. Only buffers under
+# the same clock port or clock gate are tried, and none below the leaf.
 proc worst_off {registers mean} {
   set worst 0.0
   foreach pair [clock_arrivals $registers] {
@@ -185,41 +186,55 @@ proc balance_port_leaves {limit reach tries} {
       [$leaf getName] [llength $mine] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
     lassign [$input getAvgXY] found x y
     set source [lindex [clock_path $home] end]
+    # Each tree buffer under the same source within reach, ranked by the arrival that it
+    # would give the leaf's input: its own output's arrival plus the wire's, about
+    # 0.008 ps per um squared on M5 (77 um of wire took 50 ps on the eighth run).
+    set arrival_home [get_property [get_pins [$input getName]] arrival_max_rise]
+    set offsets [lmap pair [clock_arrivals $mine] {expr {[lindex $pair 0] - $mean}}]
+    set aim [expr {$arrival_home - ([tcl::mathfunc::min {*}$offsets] + [tcl::mathfunc::max {*}$offsets]) / 2.0}]
     set near {}
     foreach node $nodes {
-      set net [[$node findITerm Y] getNet]
+      set output [$node findITerm Y]
+      set net [$output getNet]
       if {$node eq $leaf || $net eq $home} continue
-      lassign [[$node findITerm Y] getAvgXY] found node_x node_y
+      lassign [$output getAvgXY] found node_x node_y
       set distance [expr {(abs($node_x - $x) + abs($node_y - $y)) / double($dbu)}]
       if {$distance > $reach} continue
       set path [clock_path $net]
-      if {[lindex $path end] eq $source && [lsearch -exact $path [$leaf getName]] < 0} {
-        lappend near [list $distance $net]
-      }
+      if {[lindex $path end] ne $source || [lsearch -exact $path [$leaf getName]] >= 0} continue
+      set arrival [get_property [get_pins [$output getName]] arrival_max_rise]
+      set guess [expr {$arrival + 0.008 * $distance * $distance}]
+      lappend near [list [expr {abs($guess - $aim)}] $net]
     }
     puts "cts: [llength $near] tree buffers within $reach um"
+    # Candidates in the order of their guess, until one brings the leaf's port registers
+    # within half the limit; then a larger leaf buffer if they are still beyond the limit.
+    # Each try is timed on the placed estimate, which takes about 15 s here.
     set db [ord::get_db]
     set home_master [[$leaf getMaster] getName]
     set best [list [lindex $best 0] $home $home_master]
-    set nets [list $home]
     foreach candidate [lrange [lsort -real -index 0 $near] 0 [expr {$tries - 1}]] {
-      lappend nets [lindex $candidate 1]
-    }
-    foreach net $nets {
-      foreach master {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
-        $input disconnect
-        $input connect $net
-        $leaf swapMaster [$db findMaster $master]
-        estimate_parasitics -placement
-        set off [worst_off $mine $mean]
-        if {$off < [lindex $best 0]} {
-          set best [list $off $net $master]
-        }
+      if {[lindex $best 0] <= $limit / 2.0} break
+      $input disconnect
+      $input connect [lindex $candidate 1]
+      estimate_parasitics -placement
+      set off [worst_off $mine $mean]
+      if {$off < [lindex $best 0]} {
+        set best [list $off [lindex $candidate 1] $home_master]
       }
     }
     $input disconnect
     $input connect [lindex $best 1]
-    $leaf swapMaster [$db findMaster [lindex $best 2]]
+    if {[lindex $best 0] > $limit && $home_master ne "BUFx12_ASAP7_75t_L"} {
+      $leaf swapMaster [$db findMaster BUFx12_ASAP7_75t_L]
+      estimate_parasitics -placement
+      set off [worst_off $mine $mean]
+      if {$off < [lindex $best 0]} {
+        set best [list $off [lindex $best 1] BUFx12_ASAP7_75t_L]
+      } else {
+        $leaf swapMaster [$db findMaster $home_master]
+      }
+    }
     if {[lindex $best 1] ne $home || [lindex $best 2] ne $home_master} {
       incr moved
     }
@@ -230,7 +245,12 @@ proc balance_port_leaves {limit reach tries} {
   return $moved
 }
 set port_skew_built [port_skew]
-set port_leaves_moved [balance_port_leaves 25.0 40.0 6]
+# A second pass takes the leaves that the first one's moves pushed beyond the limit (a try on
+# the eighth run's tree took the worst from 54.8 to 28.8 ps in one pass, 13 leaves moved).
+set port_leaves_moved 0
+for {set pass 0} {$pass < 2 && [port_skew] > 25.0} {incr pass} {
+  incr port_leaves_moved [balance_port_leaves 25.0 80.0 6]
+}
 
 # Macro clocks
 # A macro input needs 50 ps of hold and a flop's clock-to-output at the fast corner is about
