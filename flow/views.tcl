@@ -45,13 +45,47 @@ if {$view eq "layout"} {
       error "views: $lef has no obstruction on $layer"
     }
   }
+
+  # M8 and M9 hold only the supply pins, so they get no obstruction.
+  regsub -all {\n    LAYER M[89] ;(\n     RECT[^;]*;)+} $obstructions {} obstructions
+  if {[regexp {LAYER M[89] ;} $obstructions]} {
+    error "views: $lef keeps an obstruction on M8 or M9"
+  }
+  set head [string range $text 0 [expr {$start - 1}]]
+
+  # Supply pins on M8 as well
+  # The grid makes pins of the M9 straps only. The M8 straps under them carry the same rails
+  # and are given to the chip as pins too, so that its grid can join the block on either layer.
   foreach supply {VDD VSS} {
-    if {![regexp "\n  PIN $supply\n(.*?)\n  END $supply\n" $text -> pin] || ![regexp {LAYER M9 ;\s+RECT} $pin]} {
-      error "views: $lef has no $supply pin on M9"
+    set rects {}
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
+        lappend rects [format "        RECT  %g %g %g %g ;" [expr {[$box xMin] / double($dbu)}] \
+          [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      }
+    }
+    if {[llength $rects] == 0} {
+      error "views: no M8 strap on $supply"
+    }
+    set marker "\n  PIN $supply\n"
+    set pin_start [string first $marker $head]
+    set port_end [string first "\n    END\n" $head $pin_start]
+    if {$pin_start < 0 || $port_end < 0} {
+      error "views: $lef has no port for $supply"
+    }
+    set head "[string range $head 0 $port_end]      LAYER M8 ;\n[join $rects \n][string range $head $port_end end]"
+  }
+  foreach supply {VDD VSS} {
+    set pin_start [string first "\n  PIN $supply\n" $head]
+    set pin_end [string first "\n  END $supply\n" "$head\n" $pin_start]
+    set pin [string range $head $pin_start $pin_end]
+    if {$pin_start < 0 || $pin_end < 0 || [string first "LAYER M9 ;" $pin] < 0 || [string first "LAYER M8 ;" $pin] < 0} {
+      error "views: $lef has no $supply pin on M8 and M9"
     }
   }
   set stream [open $lef w]
-  puts -nonewline $stream "[string range $text 0 [expr {$start - 1}]]$obstructions"
+  puts -nonewline $stream "$head$obstructions"
   close $stream
 
   # Netlists

@@ -133,3 +133,12 @@ SS, hold at FF with ideal clocks), in ps. Overflow is the global placer's final 
      - 0 router markers; sign-off ``drc`` pass
      - 13,335
      - ``eco_window144.rst``, ``signoff_window144.rst``
+   * - eighth run: fixed outline 272.16 x 181.44 um, every mode repaired in the layout stages
+     - routed, ECO routed again, GDS and full sign-off run (SIGNOFF FAIL on one slew pin and one port register's skew)
+     - 18.5 (sign-off)
+     - 0.0 (sign-off)
+     - 4.8 (sign-off)
+     - 0 (global route)
+     - 0 router markers; sign-off ``drc`` pass
+     - 13,451
+     - ``outline272.rst``, ``signoff_outline272.txt``
