@@ -34,7 +34,7 @@ of the bench and project scripts at the commit that the README names.
      - serious
      - Macro input hold at FF: 50 ps plus 8 ps against about 40 ps of clock-to-output, about -18 ps on 1,776 inputs.
      - Macro clocks early where setup allows, one delay cell per remaining input, counted in the hold-buffer figure.
-     - sign-off on the first ECO round's routed database (``signoff_window144.rst``, third run): no macro input misses hold at SS, TT or FF in any mode; hold in ``func`` misses on 1 to 3 flop scan inputs (worst ``tenant_cmd_wdata[118]/SI`` -22.9 ps at FF, behind a clock leaf that the ECO split); hold buffers 2.77% of cell area. Open until that miss is repaired
+     - sign-off of the run of record (``record.rst``, ninth run, commit a31c635): hold met in every mode at SS, TT and FF, worst 2.9 ps at FF, with no hold miss at any input, macro inputs included; hold buffers 3.04% of cell area. Closed
    * - R5
      - moderate
      - A length fault in a long frame shows at TLAST after its first beats have left.
@@ -64,12 +64,12 @@ of the bench and project scripts at the commit that the README names.
      - moderate
      - ``scan_en`` held in every mode, so its 10,000-load net was never timed.
      - ``scan_en`` free in ``shift`` with its 4.0 ns input delay.
-     - sign-off ``shift`` timing on the first ECO round's routed database (``signoff_window144.rst``, third run): ``scan_en`` is timed on both edges, setup met; hold misses by 27.9 ps at SS on 11 endpoints (-292.7 ps before the ECO): from ``scan_in[2]`` to a counter's scan input, the split-leaf register above, and ``scan_en`` pins of the counters by up to 10 ps. Open until those are repaired
+     - sign-off ``shift`` timing of the run of record (``record.rst``, ninth run, commit a31c635): ``scan_en`` is timed on both edges, setup met (worst shift setup 1,797 ps) and hold met (worst 2.9 ps at FF, 16.6 ps at SS). Closed
    * - R11
      - moderate
      - Adding ``macro_mw`` counts each macro twice; the bump lattice gives about 3% against 2.4%.
      - No ``macro_mw``; bumps stated per rail; M8 and M9 sized from the first power run.
-     - sign-off ``power`` and ``ir`` with the bump feed points (``signoff/bumps.toml``) on the seventh run's routed design (``signoff_window144.rst``): pass, worst static drop VDD 2.05% and VSS 2.38% of 0.70 V at the workload's 92.5 mW, against the 2.4% limit
+     - sign-off ``power`` and ``ir`` with the bump feed points (``signoff/bumps.toml``) on the run of record (``record.rst``, ninth run): pass, worst static drop VDD 1.44% and VSS 1.73% of 0.70 V at the workload's 94.2 mW, against the 2.4% limit. Closed
    * - R12
      - moderate
      - An IPv4 packet without DF whose IPv6 form exceeds 1,280 bytes must be fragmented, which the pipe cannot do.

@@ -142,3 +142,12 @@ SS, hold at FF with ideal clocks), in ps. Overflow is the global placer's final 
      - 0 router markers; sign-off ``drc`` pass
      - 13,451
      - ``outline272.rst``, ``signoff_outline272.txt``
+   * - ninth run, the run of record: port registers balanced at the tree, slew margin at the global routes
+     - routed once (the ECO kept the routed database), GDS, views and full sign-off run: SIGNOFF PASS
+     - 7.8 (sign-off)
+     - 0.0 (sign-off)
+     - 2.9 (sign-off)
+     - 0 (global route)
+     - 0 router markers; sign-off ``drc`` pass
+     - 13,515
+     - ``record.rst``, ``signoff_record.txt``, ``paths_record.txt``

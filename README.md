@@ -5,85 +5,96 @@ VXLAN frames on a 512-bit AXI4-Stream, swaps the inner header between IPv4 and I
 per-tenant explicit address mapping (RFC 7757, RFC 7915), writes a new outer header toward the
 destination VTEP, and sends every frame out exactly 20 cycles after it came in. The block is
 hardened flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with 12 SRAM macros, full scan, memory
-BIST and a TAP.
-
-![placed layout](runs/place.png)
-
-The design is **not signed off**. The eighth layout run (fixed outline 272.16 x 181.44 um,
-every mode repaired in the layout stages, flow of commit bdb5301, `runs/outline272.rst`) was
-built by `make signoff SIGNOFF_ARGS=--record` in a fresh clone with an empty build folder. It
-routed with 0 markers, its ECO routed again with 0 markers, and the project's checks passed.
-Its sign-off run ended with SIGNOFF FAIL (25 checks passed; it read an empty pending list):
-`slack` passes in every mode at SS, TT and FF (84 of 84), as do `ir`, `drc`, `lvs`, `grid`,
-`power` and the function checks; `electrical` misses slew by 2.5 ps at one pin and `clocks`
-misses port-register skew by 7.1 ps at one register (`runs/signoff_outline272.txt`).
-The targets table below still holds the seventh run's figures.
-The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
-chip team's notes are in `doc/integration.rst`, and the review table is `doc/design_review.rst`.
+BIST and a TAP. The chip places it 32 times, once per 400G port group.
 
 ![routed layout, metal 2 to 7](runs/final.png)
+
+**Signed off.** The run of record, the ninth layout run, was built by
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of commit a31c635 with an empty build
+folder, from synthesis through the full sign-off run, and ended with **SIGNOFF PASS** (27
+checks passed, an empty pending list; `runs/record.rst`, `runs/signoff_record.txt`). Every
+figure below comes from that run unless its row names another. The release bars
+(`signoff run --release`) had not been run on it when this README was written; see the open
+list.
+
+The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
+chip team's notes are in `doc/integration.rst`, and the review table is `doc/design_review.rst`.
 
 **RTL freeze.** The RTL is frozen at commit 32c83b5. After it, an RTL change needs a reason
 from a report, a review row or a failing test.
 
 ## Targets and results
 
-Figures come from the RTL of commit 32c83b5 and the seventh routing run (flow of commit
-f8c375b up to the detailed route), with the first ECO round and final stage of commit 8903c9e,
-recorded in `runs/route_window144.rst`, `runs/eco_window144.rst` and
-`runs/signoff_window144.rst` (third run), unless the last column names an earlier run. The
-sign-off run's main figures are in `runs/signoff.csv`.
+Figures from the run of record (RTL of commit 32c83b5, flow of commit a31c635; `runs/record.rst`,
+main sign-off figures in `runs/signoff.csv`), unless the last column names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | one 64-byte beat a cycle, 100% | 100% | bench `workload` |
 | latency, first beat in to first beat out | at most 24 cycles | 20 on every frame, spread 0 | bench, every run |
-| memory BIST through the TAP | pass on all 12 macros within 50,000 cycles | pass, 2,567 cycles from BIST_RUN to done (the sign-off figure `bench_bist_cycles` reads 2,670) | bench `bist`, `bist_fail` |
+| memory BIST through the TAP | pass on all 12 macros within 50,000 cycles | pass, done read 2,670 core cycles after BIST_RUN (2,567 to done), on the final netlist; `bist_fail` sets only the faulty macro's bit | sign-off `gatesim` (`bist`, `bist_fail`) |
 | header window | 144 to 192 bytes | 144 bytes | `runs/place_window160.rst` |
-| placed instances | about 50,000 (estimate) | 83,632 logic instances after the ECO (82,986 before it), 12 macros, 6,221 taps; no accepted window comes near 50,000 | `scripts/check_targets.py` |
-| starting utilization | 50% | 50.1% at the floorplan, 56.9% after the ECO without fill | `scripts/check_floorplan.py`, `scripts/check_targets.py` |
+| placed instances | about 50,000 (estimate) | 85,574 logic instances, 12 macros; no accepted window comes near 50,000 | `scripts/check_targets.py` |
+| die | 1.5 to 1, 48,900 to 49,400 um2 | 272.16 x 181.44 um, 49,381 um2 | `scripts/check_floorplan.py`, sign-off `goals` |
+| starting utilization | 50% | 49.7% at the floorplan, 56.8% routed without fill | `scripts/check_floorplan.py`, `scripts/check_targets.py` |
 | scan chains | 24, lengths within 2% | 24 of 773 to 774 flops (0.13%), two lockup latches where chain 0 passes into and out of clk_ctrl | `scripts/check_floorplan.py` |
-| scan shift simulation | no bit lost in any chain | 24 of 24 chains intact on the ECO's netlist, 18,782 bits, 4 latch probes | `scripts/scan_shift_sim.py` |
-| SLVT share | at most 35% of instances | 0.7% | `scripts/check_targets.py` |
-| hold buffers | under 8% of cell area | 2.77%, 3,618 cells | `scripts/check_targets.py` |
-| detailed route | no marker | 0 markers after 8 iterations, 66 min; the ECO's route of the whole die also 0 after 8 iterations, 68 min, 1.103 m of wire | `runs/route_window144.rst`, `runs/eco_window144.rst` |
-| DRC and layout trace of the GDS | pass | pass (the deck on 103 of 513 windows; metal and vias traced to the cells' pins) | sign-off `drc`, `lvs` |
-| setup at SS, func | met | **-8.7 ps**, 2 endpoints (-47.6 ps before the ECO) | sign-off `slack` |
-| hold at FF, func | met | **-22.9 ps**, 3 endpoints, all scan inputs (`tenant_cmd_wdata[118]/SI` behind a split clock leaf) | sign-off `slack` |
-| hold in shift | met | **-27.9 ps** at SS, 11 endpoints (-292.7 ps before the ECO) | sign-off `slack` |
-| setup in capture and bist at SS | met | **-206.6 ps** and **-186.5 ps**, the BIST write data to the macros (met at TT and FF; -1,891 and -1,840 ps before the ECO) | sign-off `slack` |
-| slew and capacitance | Liberty and SDC limits | met in every mode and corner (229 pins over before the ECO) | sign-off `electrical` |
-| equivalence, RTL match, gate-level bench, crossings, structure | pass | pass on the ECO's netlist | sign-off |
-| RTL coverage | 90% of lines and branches | pass | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | `signoff --only mutants` |
+| scan shift simulation | no bit lost in any chain | 24 of 24 chains intact on the final netlist, 18,782 bits, 4 latch probes | `scripts/scan_shift_sim.py` |
+| SLVT share | at most 35% of instances | 0.9% | `scripts/check_targets.py` |
+| hold buffers | under 8% of cell area | 3.04%, 4,026 cells | `scripts/check_targets.py` |
+| detailed route | no marker | 0 markers after 6 iterations, 94 min; no ECO needed | `runs/record.rst` |
+| DRC and layout trace of the GDS | pass | pass | sign-off `drc`, `lvs` |
+| setup, every mode at SS, TT and FF | met | worst 7.8 ps (func, capture and bist at SS) | sign-off `slack` |
+| hold, every mode at SS, TT and FF | met | worst 2.9 ps at FF, 16.6 ps at SS | sign-off `slack` |
+| port-register skew | within 5% of the period of the mean | 31.6 ps at SS (limit 50) | sign-off `clocks` |
+| clock slew | at most 60 ps at TT | 21.3 ps | sign-off `clocks` |
+| slew and capacitance | Liberty and SDC limits | met in every mode and corner, worst slew 290 ps at SS (limit 320) | sign-off `electrical` |
+| port buffers | a buffer at every digital port | met | sign-off `electrical` |
+| static IR drop | 3% per rail at 1.25x workload power (2.4% at the workload) | VDD 1.44%, VSS 1.73% of 0.70 V at 94.2 mW | sign-off `ir` |
+| equivalence, RTL match, gate-level bench, crossings, structure | pass | pass on the final netlist | sign-off |
+| RTL coverage | 90% of lines and branches | 99.5% of lines, 96.2% of branches | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control logic | 100%, 95% in control logic | sign-off `mutants` |
 | four-state reset simulation | no control output unknown after reset | 0 unknown of 132,886 samples | `scripts/reset_xcheck.py` |
-| static IR drop | 3% per rail at 1.25x workload power (2.4% at the workload) | VDD 2.05%, VSS 2.37% of 0.70 V at 92.6 mW (limit 2.4% at the workload) | sign-off `ir` |
-| every mode at SS and FF | setup and hold met | 69 of 88 slack items pass (TT is timed too); the misses are listed in `signoff/pending` | sign-off `slack` |
-| clock slew | at most 60 ps | **68.9 ps** at TT on 1 of 18,652 clock pins (163.4 ps on 14 before the ECO) | sign-off `clocks` |
-| port buffers | a buffer at every digital port | met (50 ports met logic directly before the ECO) | sign-off `electrical` |
+
+## Exit criteria
+
+| criterion | shown by | result |
+|---|---|---|
+| every mode closes at both corners | the run of record's `slack`, `clocks` and `electrical` items | pass, 84 of 84 slack items, every mode at SS, TT and FF |
+| memory BIST through the TAP on the final netlist, every macro, within 50,000 core cycles | sign-off `gatesim`, `final/test=bist` and `final/test=bist_fail` | pass, 2,670 cycles |
+| latency measured on every packet at full throughput | bench `workload` in sign-off `bench` | 20 cycles on every frame, 100% throughput |
+| hand-off views and the build signing off from a clean checkout | `make views` in the run of record, SIGNOFF PASS | views written; abstract written again by commit 7b580eb's rule from the same database |
+
+## Hand-off views
+
+`make views` writes into `build/flow/views/`, from the final database, and fails when a view
+cannot be written: the GDS (`siit_pipe.gds`), the abstract (`siit_pipe.lef`: outline, signal
+pins on their layers, VDD and VSS pins on M8 and M9, obstructions on M1 to M7), the netlist
+with and without power pins and physical cells (`siit_pipe.v`, `siit_pipe_pg.v`), the pin
+table with side, layer, position and bit (`siit_pipe_pins.txt`), SPEF under each corner's
+name, SDC of the four modes, and Liberty of `func` and of `shift` at SS, TT and FF, each
+written in a session of its own corner. `doc/integration.rst` says which view serves which
+analysis. None is committed.
 
 ## What is closed and what is open
 
-Closed: specification, interface, integration notes and review table; the reference model and
-its generated cases; the full RTL at its final sizes with all 12 macros, frozen; the
-self-checking testbench (nine runs, every frame checked against the model, latency measured on
-every packet); mutants and coverage at their bars, in CI; the four-state reset simulation;
-constraints for the four modes; the sign-off configuration with its crossings, inserted scan
-ports, listed latches and the bump feed points; the flow from synthesis to a detailed route
-with no marker, the ECO on the routed database with a second route with no marker, fill, GDS
-and the hand-off views; `make signoff` with the project's checks and the full sign-off run in
-all four modes at SS, TT and FF on the ECO's database, recorded in `runs/signoff.csv`;
-slew, capacitance, port buffers, IR drop, DRC and the layout trace met.
+Closed: specification, interface, review table and integration notes; the reference model and
+its generated cases; the RTL, frozen; the self-checking testbench; mutants and coverage at
+their bars, in CI; the four-state reset simulation; constraints for the four modes; the flow
+from synthesis to GDS with every mode repaired in the layout stages, the port registers
+balanced at the tree and the ECO stage kept for residue; the run of record from a clean
+checkout with SIGNOFF PASS (milestone 3); the hand-off views and the integration notes.
 
-Open, in order:
-1. The eighth run's sign-off run gave SIGNOFF FAIL on `electrical` and `clocks` only. Its
-   misses are one slew pin at SS (`wire2898/A`, 322.5 ps against 320) and one
-   port register's clock skew (`u_ingress.g_tree[0].any[11]/CLK`, 57.1 ps at SS against 50),
-   both listed in `signoff/pending`. The README's targets table and review rows R4, R10 and
-   R11 still name the seventh run.
-2. The views from `make views` (commit 8a7feff) were built only on the seventh run's database;
-   the eighth run used the earlier views rules.
+Open:
+1. The release bars (`signoff run signoff/siit_pipe.toml --release`) on the run of record's
+   build, and with them the release commit and tag v1.0. The run was started after the run
+   of record ended and had not finished when this README was written.
+2. Setup and hold margins at sign-off are small (7.8 and 2.9 ps) and rest partly on the
+   macros' typical-only view with a 10% derate, so macro paths are estimates.
 3. The placed instance count stays far above the 50,000 estimate.
+4. The port-register balance at the tree runs before the macro clocks and clock-net repair,
+   which took the worst port register from at most 25 ps back to 33.5 ps on the placed
+   estimate (31.6 ps at sign-off, limit 50).
+5. The at-speed test reference is cited by subject and section: its stored copy has no title.
 
 ## Building
 
