@@ -9,13 +9,13 @@ BIST and a TAP. The chip places it 32 times, once per 400G port group.
 
 ![routed layout, metal 2 to 7](runs/final.png)
 
-**Signed off.** The run of record, the ninth layout run, was built by
+**Release 1.0.** The run of record, the ninth layout run, was built by
 `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit a31c635 with an empty build
 folder, from synthesis through the full sign-off run, and ended with **SIGNOFF PASS** (27
-checks passed, an empty pending list; `runs/record.rst`, `runs/signoff_record.txt`). Every
-figure below comes from that run unless its row names another. The release bars
-(`signoff run --release`) had not been run on it when this README was written; see the open
-list.
+checks passed, an empty pending list; `runs/record.rst`, `runs/signoff_record.txt`). The
+release bars, `signoff run signoff/siit_pipe.toml --release` on that build, ended with
+**SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and faults not applicable)** (`runs/signoff_release.txt`). Every figure below comes from the run of record
+unless its row names another.
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 chip team's notes are in `doc/integration.rst`, and the review table is `doc/design_review.rst`.
@@ -82,19 +82,17 @@ its generated cases; the RTL, frozen; the self-checking testbench; mutants and c
 their bars, in CI; the four-state reset simulation; constraints for the four modes; the flow
 from synthesis to GDS with every mode repaired in the layout stages, the port registers
 balanced at the tree and the ECO stage kept for residue; the run of record from a clean
-checkout with SIGNOFF PASS (milestone 3); the hand-off views and the integration notes.
+checkout with SIGNOFF PASS (milestone 3); the hand-off views, the integration notes and
+the release bars (release 1.0).
 
 Open:
-1. The release bars (`signoff run signoff/siit_pipe.toml --release`) on the run of record's
-   build, and with them the release commit and tag v1.0. The run was started after the run
-   of record ended and had not finished when this README was written.
-2. Setup and hold margins at sign-off are small (7.8 and 2.9 ps) and rest partly on the
+1. Setup and hold margins at sign-off are small (7.8 and 2.9 ps) and rest partly on the
    macros' typical-only view with a 10% derate, so macro paths are estimates.
-3. The placed instance count stays far above the 50,000 estimate.
-4. The port-register balance at the tree runs before the macro clocks and clock-net repair,
+2. The placed instance count stays far above the 50,000 estimate.
+3. The port-register balance at the tree runs before the macro clocks and clock-net repair,
    which took the worst port register from at most 25 ps back to 33.5 ps on the placed
    estimate (31.6 ps at sign-off, limit 50).
-5. The at-speed test reference is cited by subject and section: its stored copy has no title.
+4. The at-speed test reference is cited by subject and section: its stored copy has no title.
 
 ## Building
 
