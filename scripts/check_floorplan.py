@@ -106,17 +106,21 @@ def check_pins(facts, boxes, failures):
 
 
 def check_chains(facts, failures):
-    if facts.get("scan_flops", 0) == 0:
+    # the floorplan's facts are written before the scan swap
+    if facts["stage"] == "floorplan" and facts.get("scan_flops", 0) == 0:
         return "no scan flops yet"
+    for clock, count in facts["plain_flops"]:
+        if clock in SCAN_CLOCKS:
+            failures.append(f"{count} plain flops on {clock} left outside scan")
+    if facts.get("scan_flops", 0) == 0:
+        failures.append(f"no scan flops at the {facts['stage']} stage")
+        return "no scan flops"
     lengths = [int(length) for chain, length, latches in facts["chain"]]
     if len(lengths) != CHAIN_COUNT:
         failures.append(f"{len(lengths)} scan chains, not {CHAIN_COUNT}")
         return "chains missing"
     if sum(lengths) != facts["scan_flops"]:
         failures.append(f"chains hold {sum(lengths)} flops of {facts['scan_flops']:.0f}")
-    for clock, count in facts["plain_flops"]:
-        if clock in SCAN_CLOCKS:
-            failures.append(f"{count} plain flops on {clock} left outside scan")
     spread = (max(lengths) - min(lengths)) / min(lengths)
     if spread > CHAIN_SPREAD:
         failures.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by {100 * spread:.1f}%")
