@@ -4,7 +4,8 @@
 // registered at c11. A MAP_CMD write is posted into a one-entry holding register, which every
 // lookup checks in the cycle after its read. It is written in the next cycle that has no
 // lookup read, or once it has waited 64 cycles, in place of a frame's source read (that frame
-// is dropped with class slot). A MAP_CMD read goes through the same register.
+// is dropped with class slot), and it is dropped if BIST or the sweep takes the tables first.
+// A MAP_CMD read goes through the same register.
 module addr_map
   import siit_pkg::*;
 (
@@ -202,9 +203,11 @@ module addr_map
     end else begin
       write_ack <= accept & cmd_we;
 
+      // A held write is dropped when BIST or the sweep takes the tables, since the sweep that
+      // follows clears every entry. A held read waits and completes after them.
       if (accept)
         op_valid <= 1'b1;
-      else if (op_done)
+      else if (op_done | (tables_busy & op_we))
         op_valid <= 1'b0;
 
       if (accept)

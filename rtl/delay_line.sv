@@ -10,6 +10,8 @@ module delay_line
   input  beat_t      beat_in,
   output beat_t      beat_out,
   input  bist_t      bist,
+  input  logic       bist_want,
+  output logic       line_free,
   output logic [3:0] bist_fail
 );
 
@@ -35,6 +37,28 @@ module delay_line
     else
       line_valid <= {line_valid[D+1:1], beat_in.valid};
   end
+
+  // beats that BIST must wait for
+  // A frame is live when it starts before BIST wants the macros. BIST takes them only once no
+  // live beat is left to write or read, because the realigner may still forward such a frame.
+  logic         frame_live;
+  logic         live_in;
+  logic [D+1:1] line_live;
+
+  assign live_in = beat_in.valid & (beat_in.sof ? ~bist_want : frame_live);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_live <= 1'b0;
+      line_live <= '0;
+    end else begin
+      if (beat_in.valid)
+        frame_live <= live_in & ~beat_in.last;
+      line_live <= {line_live[D:1], live_in};
+    end
+  end
+
+  assign line_free = ~live_in & ~frame_live & ~(|line_live);
 
   // slot counters, the read one trails by D
   logic [6:0] write_slot;

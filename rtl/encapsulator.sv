@@ -62,7 +62,7 @@ module encapsulator
   logic [6:0]       stage1_shift;
   logic             stage1_l4_tcp;
   logic [15:0]      stage1_l4_csum;
-  logic [15:0]      stage1_exp_len;
+  logic [16:0]      stage1_exp_len;
   logic             stage1_long_frame;
   logic [47:0]      stage1_nexthop_mac;
   logic [23:0]      stage1_new_vni;
@@ -70,6 +70,9 @@ module encapsulator
   logic [15:0]      stage1_sport;
   logic [15:0]      stage1_udp_length;
   logic [15:0]      stage1_total_length;
+  logic [7:0]       stage1_hop_limit;
+  logic [31:0]      stage1_local_ipv4;
+  logic [127:0]     stage1_local_ipv6;
   logic [95:0]      stage1_inner_mac;
   logic [39:0][7:0] stage1_inner_hdr;
   logic [1:0][15:0] stage1_ipv4_rows;
@@ -96,6 +99,9 @@ module encapsulator
     stage1_sport <= parsed.sport;
     stage1_udp_length <= xlat.ulen;
     stage1_total_length <= total_length;
+    stage1_hop_limit <= cfg.hop_limit;
+    stage1_local_ipv4 <= cfg.local_ipv4;
+    stage1_local_ipv6 <= cfg.local_ipv6;
     stage1_inner_mac <= parsed.inner_mac;
     stage1_inner_hdr <= xlat.inner_hdr;
     stage1_ipv4_rows <= ipv4_rows;
@@ -129,7 +135,7 @@ module encapsulator
   logic [6:0]       stage2_shift;
   logic             stage2_l4_tcp;
   logic [15:0]      stage2_l4_csum;
-  logic [15:0]      stage2_exp_len;
+  logic [16:0]      stage2_exp_len;
   logic             stage2_long_frame;
   logic [47:0]      stage2_nexthop_mac;
   logic [23:0]      stage2_new_vni;
@@ -137,6 +143,9 @@ module encapsulator
   logic [15:0]      stage2_sport;
   logic [15:0]      stage2_udp_length;
   logic [15:0]      stage2_total_length;
+  logic [7:0]       stage2_hop_limit;
+  logic [31:0]      stage2_local_ipv4;
+  logic [127:0]     stage2_local_ipv6;
   logic [95:0]      stage2_inner_mac;
   logic [39:0][7:0] stage2_inner_hdr;
   logic [15:0]      stage2_ipv4_checksum;
@@ -163,6 +172,9 @@ module encapsulator
     stage2_sport <= stage1_sport;
     stage2_udp_length <= stage1_udp_length;
     stage2_total_length <= stage1_total_length;
+    stage2_hop_limit <= stage1_hop_limit;
+    stage2_local_ipv4 <= stage1_local_ipv4;
+    stage2_local_ipv6 <= stage1_local_ipv6;
     stage2_inner_mac <= stage1_inner_mac;
     stage2_inner_hdr <= stage1_inner_hdr;
     stage2_ipv4_checksum <= ~ipv4_sum;
@@ -175,20 +187,21 @@ module encapsulator
   assign udp_checksum = (stage2_udp_sum == 16'hFFFF) ? 16'hFFFF : ~stage2_udp_sum;
 
   // header layouts
-  // The configuration registers are read here and not carried, because software writes them
-  // only while the pipe is idle.
+  // The hop limit and local addresses are the ones that went into the checksums in the first
+  // stage, carried with the frame, so that a register write during traffic never splits a
+  // header. The local MAC is read only here.
   logic [831:0] ipv4_bytes;
   logic [831:0] ipv6_bytes;
 
   assign ipv4_bytes = {stage2_nexthop_mac, cfg.local_mac, 16'h0800,
-                       8'h45, 8'h00, stage2_total_length, 16'h0000, 16'h4000, cfg.hop_limit, 8'd17,
-                       stage2_ipv4_checksum, cfg.local_ipv4, stage2_outer_dst[31:0],
+                       8'h45, 8'h00, stage2_total_length, 16'h0000, 16'h4000, stage2_hop_limit, 8'd17,
+                       stage2_ipv4_checksum, stage2_local_ipv4, stage2_outer_dst[31:0],
                        stage2_sport, VXLAN_PORT, stage2_udp_length, 16'h0000,
                        32'h08000000, stage2_new_vni, 8'h00,
                        stage2_inner_mac, 16'h86DD,
                        320'b0};
   assign ipv6_bytes = {stage2_nexthop_mac, cfg.local_mac, 16'h86DD,
-                       32'h60000000, stage2_udp_length, 8'd17, cfg.hop_limit, cfg.local_ipv6,
+                       32'h60000000, stage2_udp_length, 8'd17, stage2_hop_limit, stage2_local_ipv6,
                        stage2_outer_dst,
                        stage2_sport, VXLAN_PORT, stage2_udp_length, udp_checksum,
                        32'h08000000, stage2_new_vni, 8'h00,

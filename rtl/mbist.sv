@@ -1,8 +1,10 @@
 // March C- memory BIST for all twelve macros in parallel. A rising edge of bist_run takes the
-// macros, clears the result and walks the six march elements over addresses 0 to 255, one
-// operation a cycle; the 64-deep wrappers ignore the addresses they do not have. Each wrapper
-// compares its read data in the cycle after the read, and a mismatch sets that macro's sticky
-// fail bit. The macros stay selected until bist_run falls, and a fall during a run aborts it.
+// table macros and clears the result. The delay-line macros are taken once no beat of a frame
+// that started before then is left in them (at once on an idle pipe), and the march then walks
+// its six elements over addresses 0 to 255, one operation a cycle; the 64-deep wrappers ignore
+// the addresses they do not have. Each wrapper compares its read data in the cycle after the
+// read, and a mismatch sets that macro's sticky fail bit. The macros stay selected until
+// bist_run falls, and a fall during a run or its wait aborts it.
 module mbist
   import siit_pkg::*;
 (
@@ -11,6 +13,8 @@ module mbist
   input  logic        scan_en,
   input  logic        bist_run,
   output bist_t       bist,
+  input  logic        line_free,
+  output bist_t       bist_line,
   input  logic [11:0] bist_fail,
   output logic        bist_done,
   output logic [11:0] bist_failed
@@ -37,6 +41,8 @@ module mbist
   // The registers below only change on an edge of run, during a run and its last compare,
   // or in reset, so the clock stops while the macros are idle and after done.
   logic selected;
+  logic line_selected;
+  logic waiting;
   logic done;
   logic enable;
   logic gclk;
@@ -78,6 +84,8 @@ module mbist
     if (rst) begin
       run_seen <= 1'b0;
       selected <= 1'b0;
+      line_selected <= 1'b0;
+      waiting <= 1'b0;
       active <= 1'b0;
       write <= 1'b0;
       element <= '0;
@@ -94,12 +102,14 @@ module mbist
 
       // The wrappers register their compare, so a read's result lands in failed three cycles
       // after the read. Done waits until the last one has landed.
-      if (selected & ~active & ~compare & ~(|compare_seen) & ~done)
+      if (selected & ~waiting & ~active & ~compare & ~(|compare_seen) & ~done)
         done <= 1'b1;
 
       if (start) begin
         selected <= 1'b1;
-        active <= 1'b1;
+        line_selected <= line_free;
+        waiting <= ~line_free;
+        active <= line_free;
         write <= 1'b1;
         element <= '0;
         address <= '0;
@@ -107,8 +117,16 @@ module mbist
         failed <= '0;
       end else if (stop) begin
         selected <= 1'b0;
+        line_selected <= 1'b0;
+        waiting <= 1'b0;
         active <= 1'b0;
         compare <= 1'b0;
+      end else if (waiting) begin
+        if (line_free) begin
+          line_selected <= 1'b1;
+          waiting <= 1'b0;
+          active <= 1'b1;
+        end
       end else if (active) begin
         if (element_done && element == 3'd5) begin
           active <= 1'b0;
@@ -135,6 +153,11 @@ module mbist
   assign bist.addr = address;
   assign bist.wbit = element[0];
   assign bist.exp = ~element[0];
+
+  always_comb begin
+    bist_line = bist;
+    bist_line.sel = line_selected;
+  end
 
   assign bist_done = done;
   assign bist_failed = failed;

@@ -339,7 +339,7 @@ module parser
     fields.inner_mac = {tunnel_c3[16], tunnel_c3[17], tunnel_c3[18], tunnel_c3[19], tunnel_c3[20],
                         tunnel_c3[21], tunnel_c3[22], tunnel_c3[23], tunnel_c3[24], tunnel_c3[25],
                         tunnel_c3[26], tunnel_c3[27]};
-    fields.exp_len = exp_len[15:0];
+    fields.exp_len = exp_len;
   end
 
   // extension header walk

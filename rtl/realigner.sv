@@ -56,7 +56,7 @@ module realigner
   logic [6:0]  frame_shift;
   logic        frame_tcp;
   logic [15:0] frame_csum;
-  logic [15:0] frame_exp_len;
+  logic [16:0] frame_exp_len;
   logic        frame_long;
 
   always_ff @(posedge clk) begin
@@ -141,7 +141,7 @@ module realigner
   logic        late;
 
   assign frame_bytes = {index, 6'd0} + 17'(beat_a.count);
-  assign late = beat_a.valid & beat_a.last & frame_forward & frame_long & (frame_bytes != {1'b0, frame_exp_len});
+  assign late = beat_a.valid & beat_a.last & frame_forward & frame_long & (frame_bytes != frame_exp_len);
 
   // first stage register
   logic [77:0][7:0] mid_data;

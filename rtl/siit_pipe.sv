@@ -87,6 +87,8 @@ module siit_pipe
 
   // memory BIST
   bist_t       bist;
+  bist_t       bist_line;
+  logic        line_free;
   logic [11:0] bist_fail;
 
   mbist u_mbist (
@@ -95,6 +97,8 @@ module siit_pipe
     .scan_en     (scan_en),
     .bist_run    (bist_run),
     .bist        (bist),
+    .line_free   (line_free),
+    .bist_line   (bist_line),
     .bist_fail   (bist_fail),
     .bist_done   (bist_done),
     .bist_failed (bist_failed)
@@ -346,7 +350,9 @@ module siit_pipe
     .rst       (rst_core),
     .beat_in   (beat_in),
     .beat_out  (delayed),
-    .bist      (bist),
+    .bist      (bist_line),
+    .bist_want (bist.sel),
+    .line_free (line_free),
     .bist_fail (bist_fail[3:0])
   );
 

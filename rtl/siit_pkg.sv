@@ -53,7 +53,7 @@ package siit_pkg;
     logic [127:0] dst;
     logic [95:0]  inner_mac;
     logic [15:0]  pad_sum;
-    logic [15:0]  exp_len;
+    logic [16:0]  exp_len;
     logic         long_frame;
   } parsed_t;
 
@@ -98,7 +98,7 @@ package siit_pkg;
     logic [6:0]   shift;
     logic         l4_tcp;
     logic [15:0]  l4_csum;
-    logic [15:0]  exp_len;
+    logic [16:0]  exp_len;
     logic         long_frame;
   } hdr_t;
 
