@@ -33,7 +33,7 @@ their own clocks through a synchronizer, and ``trst_n`` resets the TAP directly,
    * - ``rst_core_n``
      - 16 ns
      - ``clk_core``, ``clk_ctrl``
-     - Frames in flight are lost, and frames that arrive during the reset are ignored and not counted. Every register returns to its reset value, the counters clear and a held mapping write is lost. A register access in progress is kept by the register port and sent again once the core is out of reset, so it is done and acknowledged once. The init sweep then clears the tables for 256 core cycles (``STATUS[0]``), during which frames are dropped as init and table commands wait. Software must write the registers and tables again before traffic resumes.
+     - Frames in flight are lost, and a frame that is leaving on ``m_axis`` ends without TLAST, so the receiver must discard it. Frames that arrive during the reset are ignored and not counted. Every register returns to its reset value, the counters clear and a held mapping write is lost. A register access in progress is kept by the register port and sent again once the core is out of reset, so it is done and acknowledged once. The init sweep then clears the tables for 256 core cycles (``STATUS[0]``), during which frames are dropped as init and table commands wait. Software must write the registers and tables again before traffic resumes.
    * - ``rst_ctrl_n``
      - 16 ns
      - ``clk_core``, ``clk_ctrl``
@@ -397,4 +397,6 @@ the delay line's ``u_bank0_lo``, ``u_bank0_hi``, ``u_bank1_lo`` and ``u_bank1_hi
 dropped as init. Loading another instruction, BIST_STATUS for example, releases them, and the
 init sweep clears the tables for 256 core cycles. BIST_STATUS then reads the same result.
 A core reset during a run stops it, and if BIST_RUN is still the instruction when the reset
-ends, a fresh run starts.
+ends, a fresh run starts. After a core reset the status reads zero until a run finds a fault or
+ends. After a run that the TAP aborted, done and pass read 0 and the fail bits hold what the run
+found before it stopped.

@@ -131,7 +131,8 @@ Stream
 Both streams are AXI4-Stream without TREADY. A frame is a run of beats with TVALID high in
 consecutive cycles, ending with a beat that has TLAST high. All beats but the last carry 64
 bytes. On the last beat the byte count is the index of the highest set TKEEP bit plus one, and
-egress TKEEP is always contiguous from lane 0. Frame starts must be at least two cycles apart.
+egress TKEEP is always contiguous from lane 0. A last beat with no TKEEP bit set carries no
+byte, and the frame ends with the beat before. Frame starts must be at least two cycles apart.
 
 The first beat of every translated frame leaves on ``m_axis`` exactly 20 ``clk_core`` cycles
 after its first beat entered on ``s_axis``, and its beats leave in consecutive cycles. Between
@@ -140,7 +141,7 @@ is the ingress frame less ``s`` bytes (the specification, section Data flow), so
 frame ends ``s / 64`` beats or so before the ingress frame's length would suggest, and the
 remaining cycles show ``m_axis_tvalid`` low.
 
-Outcomes where the upstream breaks the stream rules:
+Outcomes where the upstream breaks the stream rules, and around a core reset:
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +149,7 @@ Outcomes where the upstream breaks the stream rules:
    * - case
      - outcome
    * - TVALID low inside a frame (a gap)
-     - the beat before the gap ends the frame; the next valid beat starts a new frame; the interface-error counter counts one. A frame cut inside its first three beats is then malformed by its lengths; a longer one is forwarded as far as received and counted as a late length error when its length disagrees
+     - the beat before the gap ends the frame; the next valid beat starts a new frame; the interface-error counter counts one. A frame cut inside its first three beats is then malformed when its length differs from its headers' (the specification, section Length rules); a longer one is forwarded as far as received and counted as a late length error when its length disagrees
    * - a start one cycle after the previous start
      - the later frame is dropped as interface and the interface-error counter counts one (the earlier one-beat frame is always malformed)
    * - TKEEP with holes on the last beat
@@ -157,6 +158,8 @@ Outcomes where the upstream breaks the stream rules:
      - ignored; the beat carries 64 bytes
    * - a frame in progress when ``rst_core_n`` ends
      - its remaining beats form a new frame, which is dropped (init, during the sweep)
+   * - a frame leaving on ``m_axis`` when ``rst_core_n`` asserts
+     - ``m_axis_tvalid`` falls at the first ``clk_core`` edge of the reset, and the frame ends without TLAST
 
 Register port
 -------------
@@ -169,9 +172,10 @@ unmapped addresses return zero. Writes to unmapped addresses and to read-only re
 ignored. All are acknowledged.
 
 Every access crosses into ``clk_core``, where all registers live, and back. Register and
-counter accesses complete one core cycle after the core takes them and never wait behind a
-table access. The acknowledge comes within these bounds, counted in ``clk_ctrl`` cycles from
-the first cycle of ``ctrl_req`` and outside the init sweep and BIST:
+counter accesses complete one core cycle after the core takes them, and they wait behind a
+table access only after a register-port reset (section Where requests meet). The acknowledge
+comes within these bounds, counted in ``clk_ctrl`` cycles from the first cycle of ``ctrl_req``
+and outside the init sweep and BIST:
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +214,7 @@ Registers
      - ``LOCAL_MAC_LO``
      - RW
      - 0
-     - MAC[31:0]; MAC[47:40] is the first byte on the wire
+     - MAC[31:0]
    * - 0x0014
      - ``LOCAL_MAC_HI``
      - RW
@@ -262,10 +266,15 @@ Registers
      - 0
      - 32-bit frame counters, wrapping
 
-The entry formats and hash functions are in the specification, section Tables. The
-configuration registers are read by the header path for every frame. Software writes them while
-the pipe is idle; a write during traffic takes effect within a few cycles, and a frame in that
-window may carry the old or the new value.
+Bits outside a register's fields read as zero, and reads of ``TENANT_CMD`` and ``MAP_CMD``
+return zero. The byte order of the address registers is given in the specification, section
+Tables.
+
+The entry formats and hash functions are in the specification, section Tables. The header
+path reads each configuration register once for every frame, so a write may come during
+traffic. Every frame that starts after the acknowledge carries the new value, and a frame that
+starts up to 32 core cycles before it may carry either. A frame carries one value of each
+register throughout its header and checksums.
 
 Counters
 --------
@@ -286,8 +295,11 @@ Counters
    * - 17
      - interface errors (gaps and early starts)
 
-A frame is counted in frames in at its start, and in frames out or one drop class at its drop
-decision (cycle 13). In a quiet pipe, frames in equals frames out plus all drops.
+A frame is counted in frames in at its start (cycle 2), and in frames out or one drop class at
+its drop decision (cycle 13), in the cycles of the specification, section Pipeline schedule. An
+interface error counts at cycle 2 of the later frame for an early start and at cycle 3 + i for a
+gap after beat i, and a late length error at cycle 17 + n of a frame of n beats. In a quiet
+pipe, frames in equals frames out plus all drops.
 
 Where requests meet
 -------------------
@@ -314,13 +326,13 @@ Where requests meet
    * - counter clear and increment in one cycle
      - the counter holds the increment (1)
    * - register access while a table command waits
-     - cannot happen on this port: the master waits for the acknowledge of the table command first
+     - happens only after ``rst_ctrl_n`` (below), because the master otherwise waits for the acknowledge of the table command first
    * - ``rst_core_n`` during an access
      - the access is sent again after the core reset and is done and acknowledged exactly once
    * - ``rst_ctrl_n`` during an access
-     - an access that reached the core completes but is not acknowledged; the master starts again after its reset
+     - an access that reached the core completes but is not acknowledged, and the core takes the next access only once it is done (a table command that waits for the sweep or BIST completes after them); the master starts again after its reset
    * - ``trst_n`` during BIST
-     - the run is aborted, the macros are released, the init sweep clears the tables
+     - the run is aborted and the macros are released within three ``clk_core`` cycles of the assertion, then the init sweep clears the tables
 
 Test access port
 ----------------

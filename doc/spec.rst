@@ -177,10 +177,10 @@ several classes apply, the lowest code wins.
      - outer EtherType not IPv4 or IPv6, outer protocol or next header not UDP, UDP destination port not 4789, VXLAN I flag clear
    * - 4
      - malformed
-     - wrong IP version, IPv4 IHL below 5, a routing header with segments left, inconsistent lengths (below)
+     - wrong IP version, IPv4 IHL below 5, a routing header with segments left among the first four extension headers, inconsistent lengths (below)
    * - 5
      - fragment
-     - outer or inner IPv4 with MF set or a fragment offset, an inner IPv6 fragment header
+     - outer or inner IPv4 with MF set or a fragment offset, an inner IPv6 fragment header among the first four extension headers
    * - 6
      - too_deep
      - the L4 checksum field or a padding byte lies beyond the window, or a fifth extension header
@@ -223,13 +223,16 @@ translated (RFC 7915, section 4.1).
 
 For an inner IPv6 header we walk the extension headers from ``I + 40``. Hop-by-hop (0),
 routing (43) and destination options (60) headers are skipped, each ``8 * (length + 1)``
-bytes long. A fragment header (44) drops the frame as fragment, a routing header with a
-non-zero segments-left field as malformed, and a fifth extension header as too_deep. The L4
-header starts where the walk ends.
+bytes long. The walk stops at the first fragment header (44), which drops the frame as
+fragment, at a routing header with a non-zero segments-left field (malformed), at a fifth
+extension header (too_deep, whatever its type), or where the next header would start at or past
+the end of the window (too_deep). The L4 header starts where the walk ends, and the inner L4
+length in the length rules subtracts the headers walked before the stop.
 
 The L4 checksum lies at ``L + 16`` for TCP and ``L + 6`` for UDP. It must lie inside the
-window. For any protocol other than TCP the depth and length rules use the UDP sizes (an 8-byte
-header), so a deep ICMP packet is too_deep before it is other_protocol.
+window. For any protocol other than TCP, an extension header where the walk stops included, the
+depth and length rules use the UDP sizes (an 8-byte header), so a deep ICMP packet is too_deep
+before it is other_protocol.
 
 A frame that fails a not_vxlan check is not examined further, because no lower class can
 apply to it.
@@ -251,7 +254,8 @@ malformed when it fails:
 
 Bytes between the end of the inner IP packet and the end of the inner Ethernet frame are
 padding. They are forwarded as they are and enter the outer IPv6 UDP checksum, so they must
-lie inside the window (else too_deep).
+lie inside the window (else too_deep). With an inner EtherType other than IPv4 or IPv6, only
+the first and the last rule apply, and there is no padding.
 
 A beat ended by a gap, rather than by TLAST, counts 64 bytes, since TKEEP is read only with
 TLAST. A frame that starts one cycle after the previous start counts once in frames in, once in
@@ -260,8 +264,9 @@ its own class.
 
 A frame longer than three beats ends after its first egress beat has left, so its real length
 cannot drop it. Such a frame is forwarded as received, ending at its own TLAST, and if its
-length differs from the headers' it is counted as a late length error. Egress length fields
-always come from the headers, and TKEEP and TLAST from the ingress TLAST.
+length differs from the headers' it is counted as a late length error. A dropped frame counts
+none. Egress length fields always come from the headers, and TKEEP and TLAST from the ingress
+TLAST.
 
 Translation
 -----------
@@ -354,7 +359,7 @@ Tables
 
 Every table macro sits behind a wrapper that holds its BIST mux. A table entry is written in
 one core cycle across all of its macros, so a lookup sees the old or the new entry, never a
-mix.
+mix. Every address in an entry or register holds its first byte on the wire in its top bits.
 
 Tenant table
 ~~~~~~~~~~~~
@@ -488,15 +493,15 @@ synchronizers are bypassed and the reset pins act directly.
    * - ``rst_core_n``
      - 16 ns
      - pipeline, registers (to their reset values), counters, holding register, command state
-     - frames in flight are lost; the register port keeps its pending access and sends it again once the core is out of reset, done once and acknowledged once; the init sweep then runs 256 cycles
+     - frames in flight are lost, and one that is leaving on ``m_axis`` ends without TLAST (the interface document, section Stream); the register port keeps its pending access and sends it again once the core is out of reset, done once and acknowledged once; the init sweep then runs 256 cycles
    * - ``rst_ctrl_n``
      - 16 ns
      - register port
-     - an access that the core has taken completes (a table write lands) but is not acknowledged; tables, counters and registers keep their contents
+     - an access that the core has taken completes (a table write lands) but is not acknowledged, and the core takes the next access only once it is done (a table command that waits for the sweep or BIST completes after them); tables, counters and registers keep their contents
    * - ``trst_n``
      - 20 ns
      - TAP state (Test-Logic-Reset), instruction (IDCODE), test mode, BIST run
-     - a BIST run is aborted, the macros are released and the init sweep clears them
+     - a BIST run is aborted and the macros are released when ``trst_n`` asserts, and the init sweep clears them
 
 At power-up both ``rst_core_n`` and ``rst_ctrl_n`` must be asserted together, because the
 register port's holding registers have no reset. An access that the core finished just before
@@ -542,6 +547,9 @@ Modes
      - 4.0 ns
      - 20 ns
      - BIST select 1, test mode 0, ``scan_en`` 0
+
+Test mode changes only the resets (section Resets). With ``scan_en`` low, everything else works
+as in ``func``.
 
 At-speed test is launch-on-capture (the at-speed test reference, section 3.2, Broadside).
 After the last shift, ``scan_en`` falls and settles during a dead cycle of one full shift
@@ -712,7 +720,7 @@ Timing budgets
    * - on-chip variation
      - 5% early and late on cells and nets; 10% on the macros, which have a typical view only
    * - port registers
-     - within 30 ps of their mean clock arrival
+     - within 5% of the period (50 ps at 1.0 GHz) of their mean clock arrival
    * - macro inputs
      - 50 ps hold plus 8 ps uncertainty at every corner
 
