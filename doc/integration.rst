@@ -381,7 +381,8 @@ Memory BIST
 ~~~~~~~~~~~
 
 BIST runs with the functional clocks, ``clk_core`` at 1.0 GHz, ``rst_core_n`` high and
-``scan_en`` low. Loading BIST_RUN starts March C- on all 12 macros at once. The run takes
+``scan_en`` low. Loading BIST_RUN starts March C- on all 12 macros at once, on a loaded pipe
+once the frames that started before it have left the delay line. On an idle pipe the run takes
 2,567 core cycles from the update of BIST_RUN to done (the specification, section Test), and with ``tck`` at 20 ns the
 status register first captures done at the 131st rising ``tck`` edge after the update, which
 the operation above reaches. If done still reads low, the status is read again. In the bench
@@ -393,8 +394,8 @@ alone.
 The status holds done in bit 0, pass in bit 1 and one sticky fail bit per macro in bits 13:2:
 the delay line's ``u_bank0_lo``, ``u_bank0_hi``, ``u_bank1_lo`` and ``u_bank1_hi`` (bits 2 to
 5), the tenant macros (bits 6 and 7), and mapping way 0 parts 0 to 2 and way 1 parts 0 to 2
-(bits 8 to 13). While BIST_RUN is the instruction the macros stay with BIST, and frames are
-dropped as init. Loading another instruction, BIST_STATUS for example, releases them, and the
+(bits 8 to 13). While BIST_RUN is the instruction the macros stay with BIST, frames are
+dropped as init, and a mapping write that was still held when the run started is lost. Loading another instruction, BIST_STATUS for example, releases them, and the
 init sweep clears the tables for 256 core cycles. BIST_STATUS then reads the same result.
 A core reset during a run stops it, and if BIST_RUN is still the instruction when the reset
 ends, a fresh run starts. After a core reset the status reads zero until a run finds a fault or

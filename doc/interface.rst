@@ -321,6 +321,8 @@ Where requests meet
      - waits until no write is held, then reads in the next free cycle or after 64 cycles in a source-lookup slot (that frame dropped as slot)
    * - table command during the init sweep or BIST
      - waits until the sweep ends
+   * - mapping write held when BIST takes the tables
+     - dropped; the sweep after the run leaves the entry zero like every other
    * - counter read while counting
      - returns the count at the core cycle of the read; the order of a read and an increment in that cycle is free
    * - counter clear and increment in one cycle

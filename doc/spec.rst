@@ -429,7 +429,8 @@ one-entry holding register and acknowledged at once. The way-select stage compar
 entry's way and index with every lookup, so lookups see the new entry from the acknowledge
 on. The held entry is written to its way in the next cycle without a lookup. If none comes
 within 64 cycles, it takes the next source-lookup slot, and the frame that loses its lookup is
-dropped as slot. The holding register keeps the entry through the cycle of its macro write,
+dropped as slot. A write still held when BIST or the init sweep takes the tables is dropped,
+since the sweep clears every entry. The holding register keeps the entry through the cycle of its macro write,
 and the bypass is applied where the read data are registered, one cycle after the read. A
 lookup that read the macros before the write therefore still finds the entry in the holding
 register, and no lookup can see the old entry after the acknowledge. A lookup sees the new
@@ -608,6 +609,13 @@ one. Each read is compared in the wrapper one cycle later, and a mismatch sets t
 fail bit. A run takes 2,567 core cycles from the falling TCK edge that updates BIST_RUN to done,
 well within the limit of 50,000, and with TCK at 20 ns the status register first captures done
 at the 131st rising TCK edge after that update.
+
+BIST takes the table macros as the run starts, so that every later lookup drops its frame as
+init. A frame that started before then may still be forwarded, so the delay-line macros are
+taken, and the march begins, only once no beat of such a frame is left in the delay line. On
+an idle pipe that is at once and the run takes the 2,567 cycles above. On a loaded pipe it is
+longer by at most the beats of the last such frame still to come at the update, plus 12
+cycles.
 
 Memories
 --------
