@@ -86,7 +86,10 @@
       "+test=resets",
       "+test=bist",
       "+test=bist_fail +ram_fault=u_bank1_hi +fail_macro=3",
-      "+test=tap"
+      "+test=tap",
+      "+test=config_traffic",
+      "+test=bist_traffic",
+      "+test=limits"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1137,6 +1137,138 @@ def interface_case(window):
     return case
 
 
+# BIST under load
+def long_frames(window):
+    case = Case("long_frames", "translated frames of 20 to 30 beats, short frames with an unknown VNI",
+                window, seed=43)
+    case.load(model.config_writes(CONFIG))
+    tenants = [case.add_tenant(0x020000 + k * 0x10101, 0x240 + k * 0x45, k % 2 == 1) for k in range(2)]
+    for tenant in tenants:
+        case.add_pairs(tenant, 4)
+    rng = case.random
+    for k in range(24):
+        tenant = tenants[k % 2]
+        size = rng.randrange(19 * model.BEAT_BYTES + 1, 30 * model.BEAT_BYTES + 1)
+        proto = rng.choice((PROTO_TCP, PROTO_UDP))
+        layout = case.sized_frame(tenant, size, proto=proto, df=True)
+        case.send(layout.frame, gap=rng.choice((0, 0, 1, 3)), expect=model.NONE,
+                  note=f"{size} bytes, inner IPv{6 if tenant.v6 else 4}")
+    unknown = 0x3C5A00
+    while model.tenant_index(unknown) in case.tenant_indexes:
+        unknown += 1
+    for k in range(6):
+        layout = case.sized_frame(tenants[k % 2], rng.randrange(112, 129), vni=unknown, df=True)
+        case.send(layout.frame, gap=1, expect=model.UNKNOWN_VNI, note="two beats, unknown VNI")
+    return case
+
+
+# length limits and inner IPv4 options
+def route_option(kind, pointer, addresses=1):
+    """Loose or strict source route of one or more addresses."""
+    return bytes([kind, 3 + 4 * addresses, pointer]) + bytes(range(0xC1, 0xC1 + 4 * addresses))
+
+
+def padded(options):
+    return options + bytes(-len(options) % 4)
+
+
+def limits(window):
+    case = Case("limits", "frames at the 16-bit length limits, inner IPv4 source route options", window,
+                seed=47)
+    case.load(model.config_writes(CONFIG))
+    v4 = case.add_tenant(0x00F00D, 0x5E5, False)
+    v6 = case.add_tenant(0x0F00D0, 0x15E, True)
+    for tenant in (v4, v6):
+        case.add_pairs(tenant, 4)
+    rng = case.random
+
+    def send(layout_or_frame, expect, note, late=False):
+        frame = layout_or_frame.frame if isinstance(layout_or_frame, model.Layout) else layout_or_frame
+        outcome = case.send(frame, gap=rng.choice((0, 0, 1, 2)), expect=expect, note=note)
+        if outcome.late_length != late:
+            raise AssertionError(f"limits: {note}: late length {outcome.late_length}")
+
+    # frames longer than 65535 bytes whose length is that of their headers
+    send(case.sized_frame(v6, 65536), model.NONE, "65536 bytes, outer IPv4 total length 65522")
+    send(case.sized_frame(v4, 65536, df=True), model.NONE, "65536 bytes, outer IPv6 payload length 65482")
+    send(case.sized_frame(v6, 65553, proto=PROTO_TCP, vlan=0x0123), model.NONE,
+         "65553 bytes, outer IPv4 total length 65535 behind a VLAN tag")
+    exact = case.sized_frame(v6, 65535)
+    send(exact.frame + b"\x5a", model.NONE, "65536 bytes, one more than the headers say, late length", late=True)
+    short = case.sized_frame(v4, 300, df=True)
+    trailing = bytes(rng.getrandbits(8) for _ in range(65536))
+    send(short.frame + trailing, model.NONE, "headers of 300 bytes and 65536 more, late length", late=True)
+
+    # Outer IPv6 to outer IPv4: the UDP length grows by 40 less the inner IPv4 header, and the total
+    # length by 20 more. The first length of each row translates to exactly 65535, the others are
+    # too long for the new headers.
+    for options, lengths in ((b"", (65495, 65496, 65516, 65535)), (ipv4_options(4), (65499, 65500)),
+                             (ipv4_options(32), (65527, 65528))):
+        ihl = 5 + len(options) // 4
+        for udp_length in lengths:
+            payload_length = udp_length - 16 - 14 - 20 - len(options) - 8
+            layout = case.frame(v4, payload_length=payload_length, inner_options=options, df=True)
+            total = udp_length - 4 * ihl + 40 + 20
+            expect = model.NONE if total <= 0xFFFF else model.MTU
+            send(layout, expect, f"inner IPv4 IHL {ihl}, UDP length {udp_length}, translated total length {total}")
+
+    # source routes: unexpired ones drop the frame as malformed
+    timestamp = bytes([68, 12, 13, 0]) + bytes(range(1, 9))
+    record_route = bytes([7, 7, 4, 0, 0, 0, 0])
+    router_alert = bytes([148, 4, 0, 0])
+    security = bytes([130, 11]) + bytes(range(1, 10))
+    for kind in (model.LOOSE_SOURCE_ROUTE, model.STRICT_SOURCE_ROUTE):
+        name = "loose" if kind == model.LOOSE_SOURCE_ROUTE else "strict"
+        unexpired = [
+            (bytes([kind, 4, 4, 0]), "length four, pointer four"),
+            (route_option(kind, 4), "first, one address left"),
+            (route_option(kind, 7), "first, pointer equal to the length"),
+            (route_option(kind, 8, 2), "first, second of two addresses"),
+            (route_option(kind, 36, 9), "first, last of nine addresses"),
+            (timestamp + route_option(kind, 4), "behind a timestamp"),
+            (record_route + route_option(kind, 8, 2), "behind a record route"),
+            (router_alert + route_option(kind, 4), "behind a router alert"),
+            (route_option(kind ^ 10, 8) + route_option(kind, 4), "behind an expired source route"),
+        ]
+        for nops in (1, 2, 3, 5):
+            unexpired.append((bytes([1]) * nops + route_option(kind, 4),
+                              f"behind {nops} no-operation byte{'s' if nops > 1 else ''}"))
+        for ihl in range(8, 16):
+            nops = 4 * (ihl - 5) - len(route_option(kind, 4))
+            unexpired.append((bytes([1]) * nops + route_option(kind, 4), "last in the options"))
+        expired = [
+            (bytes([kind, 3, 4, 0]), "length three, pointer four"),
+            (route_option(kind, 8), "pointer one past the length"),
+            (route_option(kind, 0xFF), "pointer 255"),
+            (route_option(kind, 40, 9), "nine addresses used"),
+            (timestamp + route_option(kind, 8), "behind a timestamp"),
+            (router_alert + route_option(kind, 12, 2), "behind a router alert"),
+            (b"\0" + route_option(kind, 4), "unexpired, after end of options"),
+            (bytes([1, 1, 0]) + route_option(kind, 4), "unexpired, after no-operation and end of options"),
+            (bytes([7, 11, 4]) + route_option(kind, 4) + b"\1", "unexpired, inside a record route's data"),
+            (security + route_option(kind, 8), "behind a security option"),
+        ]
+        for ihl in range(8, 16, 3):
+            nops = 4 * (ihl - 5) - len(route_option(kind, 8))
+            expired.append((bytes([1]) * nops + route_option(kind, 8), "last in the options"))
+        for options, note, live in [item + (True,) for item in unexpired] + [item + (False,) for item in expired]:
+            options = padded(options)
+            ihl = 5 + len(options) // 4
+            vlan = 0x0321 if rng.random() < 0.25 and ihl <= 12 else None
+            l4_offset = 84 + 4 * (vlan is not None) + 4 * ihl
+            proto = PROTO_TCP if l4_offset + 18 <= window and rng.random() < 0.5 else PROTO_UDP
+            layout = case.frame(v4, proto=proto, inner_options=options, vlan=vlan)
+            if live:
+                expect = model.MALFORMED
+            elif l4_offset + 8 > window:
+                expect = model.TOO_DEEP
+            else:
+                expect = model.NONE
+            send(layout, expect, f"{name} source route {note}, IHL {ihl}{', VLAN' if vlan else ''}, "
+                                 f"{model.DROP_NAMES[expect] if expect else 'translated'}")
+    return case
+
+
 def summary(case, path):
     counters = case.pipe.counters
     drops = {model.DROP_NAMES[code]: counters[model.drop_counter(code)]
@@ -1154,7 +1286,7 @@ def main():
     arguments = parser.parse_args()
     arguments.out.mkdir(parents=True, exist_ok=True)
     cases = (workload(arguments.window), Mixed(arguments.window).build(), config_case(arguments.window),
-             interface_case(arguments.window))
+             interface_case(arguments.window), long_frames(arguments.window), limits(arguments.window))
     for case in cases:
         path = case.save(arguments.out, notes=case.name != "workload")
         summary(case, path)

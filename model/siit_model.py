@@ -23,6 +23,11 @@ FRAGMENT_HEADER = 44
 DESTINATION_OPTIONS = 60
 EXTENSION_HEADERS = (HOP_BY_HOP, ROUTING, DESTINATION_OPTIONS, FRAGMENT_HEADER)
 MAX_EXTENSION_HEADERS = 4
+END_OF_OPTIONS = 0
+NO_OPERATION = 1
+LOOSE_SOURCE_ROUTE = 131
+STRICT_SOURCE_ROUTE = 137
+LENGTH_LIMIT = 0xFFFF
 
 # drop classes, the lowest code that applies wins
 (NONE, INIT, INTERFACE, NOT_VXLAN, MALFORMED, FRAGMENT, TOO_DEEP, OTHER_PROTOCOL, TTL,
@@ -370,6 +375,8 @@ def parse(frame, nbeats, window, mtu):
         p.dst = w.number(inner + 16, 4)
         if version != 4 or ihl < 5:
             flag(MALFORMED, "inner version or IHL")
+        elif unexpired_source_route(w, inner + 20, inner + 4 * ihl):
+            flag(MALFORMED, "unexpired source route")
         if more_fragments or offset:
             flag(FRAGMENT, "inner fragment")
         p.l4_offset = inner + 4 * ihl
@@ -429,6 +436,12 @@ def parse(frame, nbeats, window, mtu):
     if not p.inner_v6 and not dont_fragment and p.l4_len + 40 > mtu:
         flag(MTU, "MTU")
 
+    # Translation enlarges an inner IPv4 header, and the 16-bit length fields must still hold
+    # the translated UDP length and, on an outer IPv4 header, its total length.
+    new_udp_length = p.ulen - p.hin + (20 if p.inner_v6 else 40)
+    if new_udp_length + (0 if p.inner_v6 else 20) > LENGTH_LIMIT:
+        flag(MTU, "translated length")
+
     # inner lengths
     if p.ulen < 16 + 14 + p.ip_len:
         flag(MALFORMED, "UDP length")
@@ -442,6 +455,26 @@ def parse(frame, nbeats, window, mtu):
         for offset in range(inner + p.ip_len, pad_end):
             p.pad_sum += w[offset] << 8 if offset % 2 == 0 else w[offset]
     return p
+
+
+def unexpired_source_route(w, start, end):
+    """RFC 7915 section 4.1: a loose or strict source route whose pointer does not exceed its
+    length. The walk stops at end of options and at a length that cannot move it on."""
+    position = start
+    while position < end:
+        kind = w[position]
+        if kind == END_OF_OPTIONS:
+            return False
+        if kind == NO_OPERATION:
+            position += 1
+            continue
+        length = w[position + 1]
+        if kind in (LOOSE_SOURCE_ROUTE, STRICT_SOURCE_ROUTE) and w[position + 2] <= length:
+            return True
+        if length < 2:
+            return False
+        position += length
+    return False
 
 
 @dataclass

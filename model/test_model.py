@@ -215,5 +215,114 @@ class CaseTests(unittest.TestCase):
         self.assertGreater(checked, 100)
 
 
+def udp_length_frame(tables, udp_length, options=b"", proto=model.PROTO_UDP, df=True):
+    """Outer IPv6 frame with inner IPv4 whose outer UDP length is udp_length."""
+    header = 8 if proto == model.PROTO_UDP else 20
+    payload = bytes(udp_length - 16 - 14 - 20 - len(options) - header)
+    frame = tables.frame(False, proto=proto, payload=payload, inner_options=options, df=df)
+    assert int.from_bytes(frame[58:60], "big") == udp_length
+    return frame
+
+
+class LengthLimitTests(unittest.TestCase):
+
+    def setUp(self):
+        self.tables = Tables()
+
+    def process(self, frame):
+        return self.tables.pipe.process(frame)
+
+    def test_translated_lengths_at_the_limit(self):
+        # new inner header: 40 bytes for an inner IPv4 header of 20, 24 or 52
+        for options, last in ((b"", 65495), (bytes([1]) * 4, 65499), (bytes([1]) * 32, 65527)):
+            outcome = self.process(udp_length_frame(self.tables, last, options))
+            self.assertEqual(outcome.drop, model.NONE, outcome.reasons)
+            egress = outcome.egress
+            self.assertEqual(int.from_bytes(egress[16:18], "big"), 0xFFFF)
+            self.assertEqual(int.from_bytes(egress[38:40], "big"), 0xFFFF - 20)
+            self.assertEqual(len(egress), 14 + 0xFFFF)
+            self.assertEqual(ones_sum(egress[14:34]), 0xFFFF)
+            self.assertFalse(outcome.late_length)
+            for udp_length in (last + 1, last + 21, 0xFFFF):
+                if udp_length > 0xFFFF:
+                    continue
+                outcome = self.process(udp_length_frame(self.tables, udp_length, options))
+                self.assertEqual(outcome.drop, model.MTU, outcome.reasons)
+                self.assertEqual([code for code, _ in outcome.reasons], [model.MTU])
+
+    def test_tcp_and_lower_classes(self):
+        frame = udp_length_frame(self.tables, 65500, proto=model.PROTO_TCP)
+        self.assertEqual(self.process(frame).drop, model.MTU)
+        frame = udp_length_frame(self.tables, 65500, proto=model.PROTO_TCP, df=False)
+        self.assertEqual([code for code, _ in self.process(frame).reasons], [model.MTU, model.MTU])
+        layout = model.vxlan_frame(inner_v6=False, vni=self.tables.tenants[False].vni,
+                                   inner_src=self.tables.pairs[False][0],
+                                   inner_dst=self.tables.pairs[False][1], payload=bytes(65449), ttl=1)
+        self.assertEqual(self.process(layout.frame).drop, model.TTL)
+
+    def test_inner_ipv6_never_enlarges(self):
+        # outer IPv4 total length 65535 behind a VLAN tag: 65553 bytes on the wire
+        frame = self.tables.frame(True, payload=bytes(65535 - 20 - 16 - 14 - 40 - 8), vlan=5)
+        self.assertEqual(len(frame), 18 + 0xFFFF)
+        outcome = self.process(frame)
+        self.assertEqual(outcome.drop, model.NONE, outcome.reasons)
+        self.assertEqual(int.from_bytes(outcome.egress[18:20], "big"), 0xFFFF - 20 - 20)
+        self.assertFalse(outcome.late_length)
+
+    def test_late_length_past_16_bits(self):
+        for v6 in (False, True):
+            empty = len(self.tables.frame(v6, payload=b""))
+            frame = self.tables.frame(v6, payload=bytes(65536 - empty))
+            self.assertEqual(len(frame), 65536)
+            outcome = self.process(frame)
+            self.assertEqual(outcome.drop, model.NONE, outcome.reasons)
+            self.assertFalse(outcome.late_length)
+            for extra in (b"\0", bytes(65536)):
+                outcome = self.process(frame + extra)
+                self.assertTrue(outcome.late_length)
+
+
+def route(kind, pointer, addresses=1):
+    return bytes([kind, 3 + 4 * addresses, pointer]) + bytes(range(1, 1 + 4 * addresses))
+
+
+def padded(options):
+    return options + bytes(-len(options) % 4)
+
+
+class SourceRouteTests(unittest.TestCase):
+
+    def setUp(self):
+        self.tables = Tables()
+
+    def classify(self, options, tables=None):
+        tables = tables or self.tables
+        frame = tables.frame(False, inner_options=padded(options))
+        return tables.pipe.process(frame).drop
+
+    def test_unexpired(self):
+        timestamp = bytes([68, 12, 13, 0]) + bytes(8)
+        record_route = bytes([7, 7, 4]) + bytes(4)
+        for kind in (model.LOOSE_SOURCE_ROUTE, model.STRICT_SOURCE_ROUTE):
+            for options in (route(kind, 4), route(kind, 4) + b"\0", bytes([1]) * 3 + route(kind, 4),
+                            timestamp + route(kind, 8, 2), record_route + bytes([1]) + route(kind, 4),
+                            route(kind, 7), route(kind, 4, 9), bytes([1]) * 33 + route(kind, 4)):
+                self.assertEqual(self.classify(options), model.MALFORMED, options.hex())
+
+    def test_translated(self):
+        for kind in (model.LOOSE_SOURCE_ROUTE, model.STRICT_SOURCE_ROUTE):
+            hidden = route(kind, 4)
+            for options in (route(kind, 8), route(kind, 0xFF),
+                            b"\0" + hidden, bytes([1, 0]) + hidden,
+                            bytes([7, 11, 4]) + hidden + bytes(1),
+                            bytes([148, 4, 0, 0]) + route(kind, 12, 2)):
+                self.assertEqual(self.classify(options), model.NONE, options.hex())
+
+            # IHL 15 puts the L4 header past a 144-byte window, where malformed still wins
+            self.assertEqual(self.classify(route(kind, 40, 9)), model.TOO_DEEP)
+            self.assertEqual(self.classify(route(kind, 40, 9), Tables(192)), model.NONE)
+            self.assertEqual(self.classify(route(kind, 36, 9)), model.MALFORMED)
+
+
 if __name__ == "__main__":
     unittest.main()

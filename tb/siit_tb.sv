@@ -58,6 +58,8 @@ module siit_tb;
   localparam int EXPECT_DROP = 1;
   localparam int EXPECT_TABLES = 2;
   localparam int EXPECT_TABLES_DROPPABLE = 3;
+  localparam int EXPECT_CONFIG = 4;
+  localparam int EXPECT_BIST = 5;
 
   // frame outcomes in the scoreboard
   localparam int OUTCOME_EMIT = 0;
@@ -81,9 +83,9 @@ module siit_tb;
   // report
   function automatic void fail(string message);
     errors++;
-    if (errors <= 40)
+    if (errors <= 100)
       $display("ERROR: %s (%0.3f ns, core cycle %0d)", message, $realtime, cycle);
-    if (errors == 40)
+    if (errors == 100)
       $display("ERROR: further errors are counted but not printed");
   endfunction
 
@@ -719,6 +721,7 @@ module siit_tb;
     int     beats;
     int     outcome;
     int     kind;
+    int     tag;
   } record_t;
 
   typedef struct {
@@ -761,6 +764,45 @@ module siit_tb;
   int      latency_count = 0;
   longint  latency_max = 0;
   longint  latency_min = 0;
+  int      silent_reported = -1;
+  int      record_tag = -1;
+  bit      record_emitted [int];
+  record_t either_records[$];
+
+  // outer checksums of every egress frame, checked from its own bytes
+  bit      checksum_monitor = 0;
+  bit      capture_busy = 0;
+  bit      capture_bad = 0;
+  Frame    egress_capture;
+
+  // Configuration registers written in traffic, and one log of their values: first the
+  // programmed ones, then the writes in order with their request and acknowledge cycles.
+  localparam int CONFIG_COUNT = 9;
+  localparam int CONFIG_IPV4 = 0;
+  localparam int CONFIG_HOP_LIMIT = 1;
+  localparam int CONFIG_IPV6 = 2;
+  localparam int CONFIG_MAC_HI = 6;
+  localparam int CONFIG_MAC_LO = 7;
+  localparam int CONFIG_MTU = 8;
+
+  logic [15:0] config_address [CONFIG_COUNT];
+  string       config_name [CONFIG_COUNT];
+  int          config_log_register[$];
+  longint      config_log_req[$];
+  longint      config_log_ack[$];
+  logic [31:0] config_log_value[$];
+  bit          config_mtu_live = 0;
+  int          config_mtu_size [int];
+  int          config_frames [CONFIG_COUNT];
+  int          config_window_frames [CONFIG_COUNT];
+  int          config_wrong [CONFIG_COUNT];
+
+  // Frames around a BIST_RUN update: one whose lookups (up to its cycle 8) all come before the
+  // update leaves intact, one that starts BIST_AFTER cycles or more after it is dropped as init,
+  // and one in between may do either.
+  localparam int BIST_BEFORE = 8;
+  localparam int BIST_AFTER = 6;
+  longint      bist_update_cycle = 0;
 
   function automatic bit stream_idle();
     return !sending && send_queue.size() == 0 && !stream_on;
@@ -773,9 +815,18 @@ module siit_tb;
     s_axis_tdata <= {16{$urandom}};
   endfunction
 
-  function automatic int outcome_of(int frame, int kind);
+  function automatic int outcome_of(int frame, int kind, longint start);
     if (kind == EXPECT_DROP)
       return OUTCOME_DROP;
+    if (kind == EXPECT_CONFIG)
+      return (config_mtu_live && config_mtu_size.exists(frame)) ? OUTCOME_EITHER : OUTCOME_EMIT;
+    if (kind == EXPECT_BIST) begin
+      if (start + BIST_BEFORE < bist_update_cycle)
+        return OUTCOME_EMIT;
+      if (start >= bist_update_cycle + BIST_AFTER)
+        return OUTCOME_DROP;
+      return OUTCOME_EITHER;
+    end
     if (kind == EXPECT_TABLES_DROPPABLE)
       return OUTCOME_EITHER;
     if (kind == EXPECT_TABLES)
@@ -814,8 +865,11 @@ module siit_tb;
       record.start = cycle + 1;
       record.beats = frame.beats();
       record.kind = expect_kind;
-      record.outcome = outcome_of(send_item.frame, expect_kind);
+      record.tag = record_tag;
+      record.outcome = outcome_of(send_item.frame, expect_kind, record.start);
       all_starts.push_back(record.start);
+      if (record.outcome == OUTCOME_EITHER)
+        either_records.push_back(record);
       if (record.outcome == OUTCOME_DROP)
         silent.push_back(record);
       else
@@ -876,6 +930,8 @@ module siit_tb;
     variant_alive.delete();
     if (record.kind == EXPECT_TABLES || record.kind == EXPECT_TABLES_DROPPABLE) begin
       table_variants(record);
+    end else if (record.kind == EXPECT_CONFIG) begin
+      config_variants(record);
     end else begin
       variants.push_back(case_expect[case_frames[record.frame].seq]);
       variant_tenant.push_back(-1);
@@ -887,8 +943,13 @@ module siit_tb;
   endfunction
 
   function automatic string record_name(record_t record);
-    return $sformatf("frame %0d (case frame %0d, started at cycle %0d)", record.id,
-                     case_frames[record.frame].seq, record.start);
+    int seq;
+    seq = case_frames[record.frame].seq;
+    if (case_note.exists(seq))
+      return $sformatf("frame %0d (case frame %0d, %s, started at cycle %0d)", record.id, seq,
+                       case_note[seq], record.start);
+    return $sformatf("frame %0d (case frame %0d, started at cycle %0d)", record.id, seq,
+                     record.start);
   endfunction
 
   function automatic void retire_stale();
@@ -975,6 +1036,14 @@ module siit_tb;
         chosen = v;
     if (!egress_bad && chosen < 0)
       fail($sformatf("%s: egress ends after %0d beats", record_name(egress_record), egress_beat));
+    if (egress_record.kind == EXPECT_CONFIG && egress_record.tag >= 0) begin
+      config_frames[egress_record.tag]++;
+      if (variants.size() > 1)
+        config_window_frames[egress_record.tag]++;
+      if (egress_bad || chosen < 0 || capture_bad)
+        config_wrong[egress_record.tag]++;
+    end
+    record_emitted[egress_record.id] = 1;
     if (!egress_bad && chosen >= 0) begin
       good_beats += egress_record.beats;
       emitted++;
@@ -984,17 +1053,61 @@ module siit_tb;
     void'(pending.pop_front());
   endfunction
 
+  // egress bytes of the frame in progress, unkept lanes as zero
+  function automatic void capture_beat();
+    if (!capture_busy) begin
+      egress_capture = new;
+      capture_busy = 1;
+      capture_bad = 0;
+    end
+    egress_capture.data.push_back(m_axis_tdata & lane_mask(m_axis_tlast ? m_axis_tkeep : '1));
+    egress_capture.keep.push_back(m_axis_tkeep);
+    egress_capture.last.push_back(m_axis_tlast);
+  endfunction
+
+  function automatic void check_outer_checksums(string what);
+    logic [15:0] needed;
+    if (egress_capture.get_word(12) == 16'h0800) begin
+      needed = ipv4_checksum_needed(egress_capture);
+      if (egress_capture.get_word(24) !== needed) begin
+        fail($sformatf("%s: outer IPv4 header checksum 0x%04h, the header as sent needs 0x%04h",
+                       what, egress_capture.get_word(24), needed));
+        capture_bad = 1;
+      end
+    end else if (egress_capture.get_word(12) == 16'h86dd) begin
+      needed = udp_checksum_needed(egress_capture);
+      if (egress_capture.get_word(60) !== needed) begin
+        fail($sformatf("%s: outer UDP checksum 0x%04h, the IPv6 header and datagram as sent need 0x%04h",
+                       what, egress_capture.get_word(60), needed));
+        capture_bad = 1;
+      end
+    end
+  endfunction
+
   function automatic void monitor_egress();
-    // frames that must stay silent
+    // Frames that must stay silent. Each one that does not is reported once, and its beats
+    // are not offered to the frames that wait.
     while (silent.size() != 0 && silent[0].start + LATENCY + silent[0].beats - 1 < cycle)
       void'(silent.pop_front());
-    if (m_axis_tvalid === 1'b1 && silent.size() != 0 && silent[0].start + LATENCY <= cycle)
-      fail($sformatf("egress beat in the slot of dropped %s", record_name(silent[0])));
+    if (m_axis_tvalid === 1'b1 && silent.size() != 0 && silent[0].start + LATENCY <= cycle) begin
+      if (silent[0].id != silent_reported)
+        fail($sformatf("egress beat in the slot of dropped %s", record_name(silent[0])));
+      silent_reported = silent[0].id;
+      if (!egress_busy) begin
+        egress_busy = 1;
+        egress_owned = 0;
+        egress_bad = 1;
+        egress_beat = 0;
+      end
+    end
+    if (checksum_monitor && m_axis_tvalid === 1'b1)
+      capture_beat();
 
     if (m_axis_tvalid !== 1'b1) begin
       if (egress_busy)
         fail("egress frame stops before its tlast");
       egress_busy = 0;
+      capture_busy = 0;
       retire_stale();
       return;
     end
@@ -1019,6 +1132,10 @@ module siit_tb;
     egress_beat++;
 
     if (m_axis_tlast === 1'b1) begin
+      if (checksum_monitor)
+        check_outer_checksums(egress_owned ? record_name(egress_record)
+                                           : $sformatf("egress frame ending at cycle %0d", cycle));
+      capture_busy = 0;
       if (egress_owned)
         egress_frame_done();
       egress_busy = 0;
@@ -1464,6 +1581,95 @@ module siit_tb;
     if (slot_request.size() != 0 && !used[0])
       fail($sformatf("%s: the first held mapping write dropped no frame", what));
   endtask
+
+  // Configuration versions
+
+  // Log entries of a register that a frame may carry: the last one acknowledged before the
+  // frame started, and any later one requested before its first egress beat.
+  function automatic void config_versions(int register, longint start, ref int versions[$]);
+    int last;
+    last = -1;
+    versions.delete();
+    foreach (config_log_register[i])
+      if (config_log_register[i] == register && (last < 0 || config_log_ack[i] <= start))
+        last = i;
+    versions.push_back(last);
+    for (int i = last + 1; i < config_log_register.size(); i++)
+      if (config_log_register[i] == register && config_log_req[i] <= start + LATENCY)
+        versions.push_back(i);
+  endfunction
+
+  // Egress header with the given register values, its checksums worked out again
+  function automatic void patch_config(Frame frame, logic [31:0] value [CONFIG_COUNT]);
+    logic [15:0] checksum;
+    frame.set_byte(6, value[CONFIG_MAC_HI][15:8]);
+    frame.set_byte(7, value[CONFIG_MAC_HI][7:0]);
+    for (int i = 0; i < 4; i++)
+      frame.set_byte(8 + i, value[CONFIG_MAC_LO][8 * (3 - i) +: 8]);
+    if (frame.get_word(12) == 16'h0800) begin
+      frame.set_byte(22, value[CONFIG_HOP_LIMIT][7:0]);
+      for (int i = 0; i < 4; i++)
+        frame.set_byte(26 + i, value[CONFIG_IPV4][8 * (3 - i) +: 8]);
+      checksum = ipv4_checksum_needed(frame);
+      frame.set_byte(24, checksum[15:8]);
+      frame.set_byte(25, checksum[7:0]);
+    end else begin
+      frame.set_byte(21, value[CONFIG_HOP_LIMIT][7:0]);
+      for (int k = 0; k < 4; k++)
+        for (int i = 0; i < 4; i++)
+          frame.set_byte(22 + 4 * k + i, value[CONFIG_IPV6 + k][8 * (3 - i) +: 8]);
+      checksum = udp_checksum_needed(frame);
+      frame.set_byte(60, checksum[15:8]);
+      frame.set_byte(61, checksum[7:0]);
+    end
+  endfunction
+
+  // one variant for each combination of the versions that the frame may carry
+  function automatic void config_variants(record_t record);
+    logic [31:0] choice [CONFIG_COUNT][4];
+    int          choices [CONFIG_COUNT];
+    int          one[$];
+    int          combinations;
+    logic [31:0] value [CONFIG_COUNT];
+    combinations = 1;
+    for (int r = 0; r < CONFIG_COUNT; r++) begin
+      config_versions(r, record.start, one);
+      choices[r] = (one.size() > 4 || r == CONFIG_MTU) ? 1 : one.size();
+      for (int v = 0; v < choices[r]; v++)
+        choice[r][v] = config_log_value[one[v]];
+      combinations *= choices[r];
+    end
+    for (int c = 0; c < combinations; c++) begin
+      Frame frame;
+      int   rest;
+      rest = c;
+      for (int r = 0; r < CONFIG_COUNT; r++) begin
+        value[r] = choice[r][rest % choices[r]];
+        rest /= choices[r];
+      end
+      frame = case_expect[case_frames[record.frame].seq].copy();
+      patch_config(frame, value);
+      variants.push_back(frame);
+      variant_tenant.push_back(-1);
+      variant_source.push_back(-1);
+      variant_destination.push_back(-1);
+    end
+  endfunction
+
+  // IPv6 size of an inner IPv4 packet without DF, the one kind of frame that the MTU drops
+  function automatic bit mtu_size(Frame frame, output int size);
+    int outer;
+    int inner;
+    size = 0;
+    outer = (frame.get_word(12) == 16'h8100) ? 16 : 12;
+    if (frame.get_word(outer) != 16'h86dd)
+      return 0;
+    inner = outer + 2 + 40 + 16 + 14;
+    if (frame.get_word(inner - 2) != 16'h0800 || frame.get_byte(inner + 6)[6])
+      return 0;
+    size = int'(frame.get_word(inner + 2)) - 4 * int'(frame.get_byte(inner) & 8'h0f) + 40;
+    return 1;
+  endfunction
 
   // Runs
 
@@ -2172,6 +2378,384 @@ module siit_tb;
     finish_run();
   endtask
 
+  // Configuration writes in traffic
+
+  // One write into a register's log, with its request and acknowledge cycles
+  task automatic config_write(int register, logic [31:0] value);
+    config_log_register.push_back(register);
+    config_log_req.push_back(NEVER);
+    config_log_ack.push_back(NEVER);
+    config_log_value.push_back(value & reg_mask(config_address[register]));
+    fork
+      begin
+        @(ctrl_req_raised);
+        config_log_req[$] = ctrl_req_cycle;
+      end
+      reg_write(config_address[register], value);
+    join
+    config_log_ack[$] = ctrl_ack_cycle;
+  endtask
+
+  // A burst of back-to-back frames that starts offset cycles later in each round, and a write
+  // raised at a fixed clk_ctrl edge, so that the write lands one cycle further into the burst
+  // from one round to the next. The first half of the rounds starts a frame every two cycles,
+  // the second half every three.
+  localparam int CONFIG_ROUNDS = 14;
+  localparam int CONFIG_BURST = 32;
+
+  task automatic config_round(int register, int round, logic [31:0] value, int frames[$]);
+    int gap;
+    int offset;
+    gap = (round < CONFIG_ROUNDS / 2) ? 0 : 1;
+    offset = round % (CONFIG_ROUNDS / 2);
+    while (!stream_idle())
+      @(core_tick);
+    @(posedge clk_ctrl);
+    for (int j = 0; j < CONFIG_BURST; j++)
+      send_frame(frames[$urandom % frames.size()], (j == 0) ? offset : gap);
+    wait_ctrl(3);
+    config_write(register, value);
+  endtask
+
+  task automatic test_config_traffic();
+    int          outer_v4[$];
+    int          outer_v6[$];
+    int          sizes[$];
+    int          threshold;
+    int          versions[$];
+    logic [31:0] value [NUM_COUNTERS];
+
+    power_on();
+    load_case("tests/cases/workload.txt");
+    program_case();
+    clear_counters();
+    config_address = '{REG_LOCAL_IPV4, REG_HOP_LIMIT, REG_LOCAL_IPV6, REG_LOCAL_IPV6 + 16'd4,
+                       REG_LOCAL_IPV6 + 16'd8, REG_LOCAL_IPV6 + 16'd12, REG_LOCAL_MAC_HI,
+                       REG_LOCAL_MAC_LO, REG_IPV6_MTU};
+    config_name = '{"LOCAL_IPV4", "OUTER_HOP_LIMIT", "LOCAL_IPV6_0", "LOCAL_IPV6_1", "LOCAL_IPV6_2",
+                    "LOCAL_IPV6_3", "LOCAL_MAC_HI", "LOCAL_MAC_LO", "IPV6_MTU"};
+    for (int r = 0; r < CONFIG_COUNT; r++) begin
+      config_log_register.push_back(r);
+      config_log_req.push_back(-NEVER);
+      config_log_ack.push_back(-NEVER);
+      config_log_value.push_back(shadow_reg[config_address[r]] & reg_mask(config_address[r]));
+    end
+
+    // frames by egress outer family, and the MTU threshold that drops half of those it can drop
+    foreach (pool[p]) begin
+      int size;
+      if (case_expect[case_frames[pool[p]].seq].get_word(12) == 16'h0800)
+        outer_v4.push_back(pool[p]);
+      else
+        outer_v6.push_back(pool[p]);
+      if (mtu_size(case_frames[pool[p]], size)) begin
+        config_mtu_size[pool[p]] = size;
+        sizes.push_back(size);
+      end
+    end
+    if (outer_v4.size() == 0 || outer_v6.size() == 0 || sizes.size() < 2) begin
+      fail("the case lacks frames of one egress family or inner IPv4 frames without DF");
+      finish_run();
+      return;
+    end
+    sizes.sort();
+    threshold = sizes[sizes.size() / 2] - 1;
+    $display("config run: %0d outer IPv4 and %0d outer IPv6 frames, %0d inner IPv4 without DF, MTU %0d and %0d",
+             outer_v4.size(), outer_v6.size(), sizes.size(), IPV6_MTU_RESET, threshold);
+
+    checksum_monitor = 1;
+    expect_kind = EXPECT_CONFIG;
+    for (int r = 0; r < CONFIG_COUNT; r++) begin
+      record_tag = r;
+      config_mtu_live |= (r == CONFIG_MTU);
+      for (int round = 0; round < CONFIG_ROUNDS; round++) begin
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        old_value = shadow_reg[config_address[r]] & reg_mask(config_address[r]);
+        case (r)
+          CONFIG_HOP_LIMIT: new_value = 32'd1 + ($urandom % 255);
+          CONFIG_MTU: new_value = (round % 2 == 0) ? threshold : IPV6_MTU_RESET;
+          default: new_value = $urandom;
+        endcase
+        if (r != CONFIG_MTU && (new_value & reg_mask(config_address[r])) == old_value)
+          new_value = ~new_value;
+        if (r == CONFIG_IPV4)
+          config_round(r, round, new_value, outer_v4);
+        else if (r >= CONFIG_IPV6 && r < CONFIG_IPV6 + 4)
+          config_round(r, round, new_value, outer_v6);
+        else
+          config_round(r, round, new_value, pool);
+      end
+    end
+    record_tag = -1;
+    wait_quiet();
+
+    // frames that only one MTU value could have decided
+    foreach (either_records[i]) begin
+      bit can_drop;
+      bit can_keep;
+      int size;
+      size = config_mtu_size[either_records[i].frame];
+      config_versions(CONFIG_MTU, either_records[i].start, versions);
+      can_drop = 0;
+      can_keep = 0;
+      foreach (versions[v]) begin
+        if (config_log_value[versions[v]] < size)
+          can_drop = 1;
+        else
+          can_keep = 1;
+      end
+      if (can_drop && can_keep)
+        config_window_frames[CONFIG_MTU]++;
+      if (record_emitted.exists(either_records[i].id) && !can_keep)
+        fail($sformatf("%s: IPv6 size %0d translated, but IPV6_MTU was %0d", record_name(either_records[i]),
+                       size, config_log_value[versions[0]]));
+      if (!record_emitted.exists(either_records[i].id) && !can_drop)
+        fail($sformatf("%s: IPv6 size %0d dropped, but IPV6_MTU was %0d", record_name(either_records[i]),
+                       size, config_log_value[versions[0]]));
+    end
+
+    read_counters(value);
+    check_counter_sum(value, "config run");
+    if (value[CNT_FRAMES_OUT] != emitted || value[CNT_MTU] != dropped)
+      fail($sformatf("config run: frames_out %0d and mtu %0d, the bench saw %0d translated and %0d dropped",
+                     value[CNT_FRAMES_OUT], value[CNT_MTU], emitted, dropped));
+    for (int r = 0; r < CONFIG_COUNT; r++) begin
+      int writes;
+      writes = -1;
+      foreach (config_log_register[i])
+        writes += (config_log_register[i] == r);
+      if (r == CONFIG_MTU)
+        $display("%s: %0d writes, %0d frames translated, %0d dropped, %0d decided in a write window",
+                 config_name[r], writes, config_frames[r], dropped, config_window_frames[r]);
+      else
+        $display("%s: %0d writes, %0d frames, %0d of them in a write window, %0d wrong", config_name[r],
+                 writes, config_frames[r], config_window_frames[r], config_wrong[r]);
+    end
+    check_config("after the writes in traffic");
+    finish_run();
+  endtask
+
+  // BIST under load
+
+  // Instruction scan that stops in Pause-IR, so that the update comes at a known TCK edge
+  task automatic tap_ir_hold(logic [3:0] code);
+    logic [3:0] captured;
+    bit         bit_out;
+    tap_to_idle();
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      tap_clock(i == 3, code[i], bit_out);
+      captured[i] = bit_out;
+    end
+    tap_move(1'b0);
+    if (captured[1:0] !== 2'b01)
+      fail($sformatf("IR capture reads %b, expected xx01", captured));
+  endtask
+
+  // From Pause-IR after a falling TCK edge: idle cycles, then Exit2, Update and the falling
+  // edge that updates the instruction, 20 ns apart.
+  localparam int BIST_LEAD_TCK = 4;
+
+  function automatic longint planned_update();
+    return cycle + longint'($rtoi(real'(BIST_LEAD_TCK + 3) * TCK_PERIOD_NS / core_period));
+  endfunction
+
+  task automatic release_ir();
+    repeat (BIST_LEAD_TCK)
+      tap_move(1'b0);
+    tap_to_idle();
+    if (ir_update_cycle != bist_update_cycle)
+      fail($sformatf("bench: BIST_RUN updated at cycle %0d, planned for %0d", ir_update_cycle,
+                     bist_update_cycle));
+  endtask
+
+  // done and pass on a loaded pipe, where the run may take longer than on an idle one
+  task automatic bist_wait_done(string what);
+    logic [63:0] value;
+    logic [13:0] status;
+    forever begin
+      tap_dr(1, 64'd0, value);
+      if (value[0])
+        break;
+      if (cycle - ir_update_cycle > 60000) begin
+        fail($sformatf("%s: BIST does not finish within 60000 core cycles", what));
+        break;
+      end
+    end
+    bist_status(status);
+    if (status !== 14'b0000_0000_0000_11)
+      fail($sformatf("%s: BIST status 0x%04h, expected done and pass", what, status));
+  endtask
+
+  // BIST_RUN updated phase cycles after the start of the third of six back-to-back long
+  // frames. The tables are programmed again after each run's sweep.
+  task automatic bist_phase(int phase, int long_pool[$]);
+    int          frames [6];
+    int          remaining;
+    int          done_rise;
+    logic        done;
+    int          gap;
+    int          first;
+    int          drops;
+    int          dropped_before;
+    int          emitted_before;
+    logic [31:0] init_before;
+    logic [31:0] out_before;
+    logic [31:0] init_after;
+    logic [31:0] out_after;
+    logic [31:0] status;
+
+    program_case();
+    wait_quiet();
+    reg_read(REG_COUNTER + 16'(4 * CNT_INIT), init_before);
+    reg_read(REG_COUNTER + 16'(4 * CNT_FRAMES_OUT), out_before);
+    dropped_before = dropped;
+    emitted_before = emitted;
+    foreach (frames[i])
+      frames[i] = long_pool[$urandom % long_pool.size()];
+
+    tap_ir_hold(IR_BIST_RUN);
+    @(negedge tck);
+    #0.5;
+    bist_update_cycle = planned_update();
+    gap = int'(bist_update_cycle - cycle) - phase - case_frames[frames[0]].beats()
+          - case_frames[frames[1]].beats() - 2;
+    first = all_starts.size();
+    expect_kind = EXPECT_BIST;
+    foreach (frames[i])
+      send_frame(frames[i], (i == 0) ? gap : 0);
+    release_ir();
+    while (all_starts.size() < first + 3)
+      @(core_tick);
+    if (bist_update_cycle - all_starts[first + 2] != phase)
+      fail($sformatf("bench: BIST_RUN updated %0d cycles into the frame, planned %0d",
+                     bist_update_cycle - all_starts[first + 2], phase));
+
+    // the run waits for the last frame that started before BIST took the tables
+    while (cycle < bist_update_cycle + BIST_AFTER)
+      @(core_tick);
+    remaining = 0;
+    for (int i = first; i < first + 6 && i < all_starts.size(); i++)
+      if (all_starts[i] < bist_update_cycle + BIST_AFTER)
+        if (all_starts[i] + case_frames[frames[i - first]].beats() - bist_update_cycle > remaining)
+          remaining = int'(all_starts[i] + case_frames[frames[i - first]].beats() - bist_update_cycle);
+    done_rise = int'($floor((real'(BIST_RUN_CYCLES + remaining + 12) * core_period
+                            + TCK_PERIOD_NS / 2.0) / TCK_PERIOD_NS)) + 1 + 2;
+    done_at_rise(done_rise, done);
+    if (done !== 1'b1)
+      fail($sformatf("BIST_RUN %0d cycles into a frame, %0d beats to come: BIST not done at TCK rise %0d, for %0d core cycles",
+                     phase, remaining, done_rise, BIST_RUN_CYCLES + remaining + 12));
+    bist_wait_done($sformatf("BIST_RUN %0d cycles into a frame", phase));
+    tap_ir(IR_BIST_STATUS);
+    wait_sweep("sweep after BIST under load");
+    shadow_core_tables();
+    wait_quiet();
+
+    // every frame dropped is counted as init, every other one translated
+    drops = dropped - dropped_before;
+    for (int i = first; i < first + 6; i++)
+      if (all_starts[i] >= bist_update_cycle + BIST_AFTER)
+        drops++;
+    reg_read(REG_COUNTER + 16'(4 * CNT_INIT), init_after);
+    reg_read(REG_COUNTER + 16'(4 * CNT_FRAMES_OUT), out_after);
+    if (init_after - init_before != drops || out_after - out_before != emitted - emitted_before)
+      fail($sformatf("BIST_RUN %0d cycles into a frame: init %0d and frames_out %0d, the bench saw %0d dropped and %0d translated",
+                     phase, init_after - init_before, out_after - out_before, drops,
+                     emitted - emitted_before));
+    $display("BIST_RUN %0d cycles into a %0d-beat frame: %0d translated, %0d dropped as init", phase,
+             case_frames[frames[2]].beats(), emitted - emitted_before, drops);
+    reg_read(REG_STATUS, status);
+    if (status[2:0] !== 3'b000)
+      fail($sformatf("STATUS 0x%08h after BIST under load", status));
+    expect_kind = EXPECT_DROP;
+  endtask
+
+  // A posted mapping write held for its slot under full load when BIST takes the tables.
+  // Whether it lands before the run or is lost, the sweep after the run leaves the entry empty.
+  task automatic held_write_bist(int offset, bit way, logic [7:0] index, int short_pool[$]);
+    logic [191:0] entry;
+    logic [31:0]  status;
+    longint       request;
+    longint       acknowledge;
+
+    entry = {18'd0, {4{$urandom}}, 12'h5a5, 1'b0, 1'b1};
+    for (int i = 0; i < 6; i++)
+      reg_write(REG_MAP_DATA + 16'(4 * i), entry[32 * i +: 32]);
+    expect_kind = EXPECT_DROP;
+    stream_pool = short_pool;
+    stream_start(0, 0);
+    wait_core(80);
+
+    tap_ir_hold(IR_BIST_RUN);
+    @(negedge tck);
+    #0.5;
+    bist_update_cycle = planned_update();
+    fork
+      release_ir();
+      begin
+        wait_core(int'(bist_update_cycle - cycle) - offset - 2);
+        reg_write(REG_MAP_CMD, {22'd0, way, 1'b1, index});
+        request = ctrl_req_cycle;
+        acknowledge = ctrl_ack_cycle;
+      end
+    join
+    if (acknowledge >= bist_update_cycle)
+      fail($sformatf("bench: MAP_CMD write acknowledged at cycle %0d, after the BIST_RUN update at %0d",
+                     acknowledge, bist_update_cycle));
+    $display("held mapping write: request at cycle %0d, acknowledge at %0d, BIST_RUN update at %0d",
+             request, acknowledge, bist_update_cycle);
+
+    bist_wait_done($sformatf("BIST_RUN %0d cycles after a MAP_CMD write", bist_update_cycle - request));
+    tap_ir(IR_BIST_STATUS);
+    wait_core(300);
+    stream_stop();
+    wait_quiet();
+    shadow_core_tables();
+    reg_read(REG_STATUS, status);
+    if (status[2:0] !== 3'b000)
+      fail($sformatf("held mapping write across BIST: STATUS 0x%08h", status));
+    map_check(way, index, $sformatf("MAP_CMD write %0d cycles before BIST_RUN",
+                                    bist_update_cycle - request));
+  endtask
+
+  task automatic test_bist_traffic();
+    int          long_pool[$];
+    int          short_pool[$];
+    int          phases[$];
+    logic [31:0] value [NUM_COUNTERS];
+
+    power_on();
+    load_case("tests/cases/long_frames.txt");
+    foreach (case_frames[i]) begin
+      if (case_expect.exists(case_frames[i].seq) && case_frames[i].beats() >= 20
+          && case_frames[i].beats() <= 30)
+        long_pool.push_back(i);
+      if (case_drop.exists(case_frames[i].seq) && case_frames[i].beats() == 2)
+        short_pool.push_back(i);
+    end
+    if (long_pool.size() == 0 || short_pool.size() == 0) begin
+      fail("the case lacks translated frames of 20 to 30 beats or dropped two-beat frames");
+      finish_run();
+      return;
+    end
+
+    phases = '{2, 6, 10, 13, 17, 21, 25};
+    foreach (phases[i])
+      bist_phase(phases[i], long_pool);
+
+    held_write_bist(44, 1'b0, 8'h3c, short_pool);
+    held_write_bist(52, 1'b1, 8'hc3, short_pool);
+    held_write_bist(60, 1'b0, 8'h81, short_pool);
+
+    read_counters(value);
+    check_counter_sum(value, "BIST under load");
+    finish_run();
+  endtask
+
   // A core reset released just before an edge, with one-beat frames at the first and third
   // edges after it. The reset synchronizer holds the first two edges in reset, unless test
   // mode bypasses it.
@@ -2302,6 +2886,8 @@ module siit_tb;
       "resets": test_resets();
       "bist": test_bist();
       "bist_fail": test_bist_fail();
+      "config_traffic": test_config_traffic();
+      "bist_traffic": test_bist_traffic();
       "tap": test_tap();
       default: begin
         int    fd;

@@ -29,6 +29,7 @@ package siit_tb_pkg;
   localparam int CNT_FRAMES_IN = 0;
   localparam int CNT_FRAMES_OUT = 1;
   localparam int CNT_INIT = 2;
+  localparam int CNT_MTU = 11;
   localparam int CNT_UNKNOWN_VNI = 12;
   localparam int CNT_SLOT = 15;
   localparam int CNT_LATE_LENGTH = 16;
@@ -89,6 +90,28 @@ package siit_tb_pkg;
   logic [31:0]   case_write_data[$];
   logic [31:0]   case_counter[int];
   int            case_drop[int];
+  string         case_note[int];
+
+  // "# SEQ: NOTE" comment lines carry the generator's note of a frame
+  function automatic void read_note(string line);
+    int seq;
+    int i;
+    int last;
+    seq = 0;
+    i = 2;
+    if (line.len() < 5 || line.getc(0) != "#" || line.getc(1) != " ")
+      return;
+    while (i < line.len() && line.getc(i) >= "0" && line.getc(i) <= "9") begin
+      seq = 10 * seq + int'(line.getc(i) - "0");
+      i++;
+    end
+    if (i == 2 || i + 2 >= line.len() || line.getc(i) != ":")
+      return;
+    last = line.len() - 1;
+    while (last > i && (line.getc(last) == "\n" || line.getc(last) == "\r"))
+      last--;
+    case_note[seq] = line.substr(i + 2, last);
+  endfunction
 
   // Reads a case file; returns the number of format errors.
   function automatic int read_case(string path);
@@ -117,8 +140,11 @@ package siit_tb_pkg;
       line_number++;
       kind = "";
       fields = $sscanf(line, "%s", kind);
-      if (fields < 1 || kind.len() == 0 || kind.getc(0) == "#")
+      if (fields < 1 || kind.len() == 0 || kind.getc(0) == "#") begin
+        if (beats_left == 0)
+          read_note(line);
         continue;
+      end
 
       if (kind == "beat" || kind == "ebeat") begin
         int           last_flag;
@@ -222,6 +248,35 @@ package siit_tb_pkg;
         errors++;
       end
     return errors;
+  endfunction
+
+  // one's complement sum of count frame bytes from the given one, as big-endian words
+  function automatic logic [15:0] ones_sum(Frame frame, int from, int count, logic [31:0] start = 0);
+    logic [31:0] sum;
+    sum = start;
+    for (int i = 0; i < count; i += 2) begin
+      sum += {16'h0000, frame.get_byte(from + i), (i + 1 < count) ? frame.get_byte(from + i + 1) : 8'h00};
+      sum = {16'h0000, sum[15:0]} + {16'h0000, sum[31:16]};
+    end
+    return sum[15:0] + 16'(sum[31:16]);
+  endfunction
+
+  // Outer checksums that an egress frame needs, worked out from its own bytes: the IPv4 header
+  // checksum (RFC 791) and the UDP checksum over the IPv6 pseudo-header (RFC 768, RFC 8200).
+  function automatic logic [15:0] ipv4_checksum_needed(Frame frame);
+    logic [15:0] sum;
+    sum = ones_sum(frame, 14, 10);
+    sum = ones_sum(frame, 26, 8, {16'h0000, sum});
+    return ~sum;
+  endfunction
+
+  function automatic logic [15:0] udp_checksum_needed(Frame frame);
+    logic [15:0] length;
+    logic [15:0] sum;
+    length = frame.get_word(58);
+    sum = ones_sum(frame, 22, 38, 32'd17 + {16'h0000, length});
+    sum = ones_sum(frame, 62, int'(length) - 8, {16'h0000, sum});
+    return (~sum == 16'h0000) ? 16'hffff : ~sum;
   endfunction
 
   // tenant index from the VNI
