@@ -15,6 +15,7 @@
     "rtl/ingress.sv",
     "rtl/parser_pad_sum.sv",
     "rtl/parser_walk.sv",
+    "rtl/parser_options.sv",
     "rtl/parser.sv",
     "rtl/tenant_lookup.sv",
     "rtl/addr_map.sv",

@@ -177,7 +177,7 @@ several classes apply, the lowest code wins.
      - outer EtherType not IPv4 or IPv6, outer protocol or next header not UDP, UDP destination port not 4789, VXLAN I flag clear
    * - 4
      - malformed
-     - wrong IP version, IPv4 IHL below 5, a routing header with segments left among the first four extension headers, inconsistent lengths (below)
+     - wrong IP version, IPv4 IHL below 5, a routing header with segments left among the first four extension headers, an unexpired source route in the inner IPv4 options (Field offsets), inconsistent lengths (below)
    * - 5
      - fragment
      - outer or inner IPv4 with MF set or a fragment offset, an inner IPv6 fragment header among the first four extension headers
@@ -195,7 +195,7 @@ several classes apply, the lowest code wins.
      - inner UDP with a zero checksum, in either family
    * - 10
      - mtu
-     - inner IPv4 without DF whose IPv6 form is longer than ``IPV6_MTU``
+     - inner IPv4 without DF whose IPv6 form is longer than ``IPV6_MTU``, or inner IPv4 whose translated outer IPv4 total length (UDP length - 4*IHL + 60) is above 65,535
    * - 11
      - unknown_vni
      - the tenant entry at the VNI's index is not valid or its VNI tag differs
@@ -219,7 +219,12 @@ header is not VXLAN). VXLAN follows at ``U + 8``, the inner Ethernet header at `
 and the inner IP header at ``I = E + 14``.
 
 For an inner IPv4 header the L4 header starts at ``L = I + 4*IHL``. The options are not
-translated (RFC 7915, section 4.1).
+translated, but an unexpired source route drops the packet (RFC 7915, section 4.1). Under an
+outer IPv6 header, and when the L4 checksum lies in the window, we walk the options from
+``I + 20`` to ``L``. End of options (0) ends the walk, no-operation (1) is one byte, and every
+other option is type, length and data. A loose (131) or strict (137) source route whose
+pointer does not exceed its length is unexpired and drops the frame as malformed, whatever its
+length. A length below 2, or one that runs past ``L``, ends the walk.
 
 For an inner IPv6 header we walk the extension headers from ``I + 40``. Hop-by-hop (0),
 routing (43) and destination options (60) headers are skipped, each ``8 * (length + 1)``

@@ -1258,10 +1258,12 @@ def limits(window):
             l4_offset = 84 + 4 * (vlan is not None) + 4 * ihl
             proto = PROTO_TCP if l4_offset + 18 <= window and rng.random() < 0.5 else PROTO_UDP
             layout = case.frame(v4, proto=proto, inner_options=options, vlan=vlan)
-            if live:
-                expect = model.MALFORMED
-            elif l4_offset + 8 > window:
+            # a header whose L4 checksum lies past the window is too_deep, and its options
+            # are not walked
+            if l4_offset + (18 if proto == PROTO_TCP else 8) > window:
                 expect = model.TOO_DEEP
+            elif live:
+                expect = model.MALFORMED
             else:
                 expect = model.NONE
             send(layout, expect, f"{name} source route {note}, IHL {ihl}{', VLAN' if vlan else ''}, "

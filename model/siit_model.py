@@ -373,9 +373,12 @@ def parse(frame, nbeats, window, mtu):
         p.proto = w[inner + 9]
         p.src = w.number(inner + 12, 4)
         p.dst = w.number(inner + 16, 4)
+        # The options are walked only where the packet can be translated, under an outer IPv6
+        # header, and only when the L4 checksum lies in the window (a deeper header is too_deep).
+        walked = p.outer_v6 and inner + 4 * ihl + (18 if p.proto == PROTO_TCP else 8) <= window
         if version != 4 or ihl < 5:
             flag(MALFORMED, "inner version or IHL")
-        elif unexpired_source_route(w, inner + 20, inner + 4 * ihl):
+        elif walked and unexpired_source_route(w, inner + 20, inner + 4 * ihl):
             flag(MALFORMED, "unexpired source route")
         if more_fragments or offset:
             flag(FRAGMENT, "inner fragment")

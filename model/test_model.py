@@ -307,7 +307,12 @@ class SourceRouteTests(unittest.TestCase):
             for options in (route(kind, 4), route(kind, 4) + b"\0", bytes([1]) * 3 + route(kind, 4),
                             timestamp + route(kind, 8, 2), record_route + bytes([1]) + route(kind, 4),
                             route(kind, 7), route(kind, 4, 9), bytes([1]) * 33 + route(kind, 4)):
-                self.assertEqual(self.classify(options), model.MALFORMED, options.hex())
+                # IHL 14 and 15 put the UDP checksum past a 144-byte window, and such a
+                # header's options are not walked
+                deep = len(padded(options)) > 32
+                self.assertEqual(self.classify(options), model.TOO_DEEP if deep else model.MALFORMED,
+                                 options.hex())
+                self.assertEqual(self.classify(options, Tables(192)), model.MALFORMED, options.hex())
 
     def test_translated(self):
         for kind in (model.LOOSE_SOURCE_ROUTE, model.STRICT_SOURCE_ROUTE):
@@ -318,10 +323,16 @@ class SourceRouteTests(unittest.TestCase):
                             bytes([148, 4, 0, 0]) + route(kind, 12, 2)):
                 self.assertEqual(self.classify(options), model.NONE, options.hex())
 
-            # IHL 15 puts the L4 header past a 144-byte window, where malformed still wins
+            # IHL 15 puts the L4 header past a 144-byte window, whose options are not walked
             self.assertEqual(self.classify(route(kind, 40, 9)), model.TOO_DEEP)
             self.assertEqual(self.classify(route(kind, 40, 9), Tables(192)), model.NONE)
-            self.assertEqual(self.classify(route(kind, 36, 9)), model.MALFORMED)
+            self.assertEqual(self.classify(route(kind, 36, 9)), model.TOO_DEEP)
+            self.assertEqual(self.classify(route(kind, 36, 9), Tables(192)), model.MALFORMED)
+
+    def test_outer_ipv4_not_walked(self):
+        options = padded(route(model.LOOSE_SOURCE_ROUTE, 4))
+        frame = self.tables.frame(False, inner_options=options, outer_v6=False)
+        self.assertEqual(self.tables.pipe.process(frame).drop, model.FAMILY)
 
 
 if __name__ == "__main__":

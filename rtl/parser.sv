@@ -286,6 +286,13 @@ module parser
   assign packet_end = inner_v6 ? {end6_low[8] | (payload_length[15:8] != 8'd0), end6_low[7:0]} :
                                  {end4_low[8] | (total_length[15:8] != 8'd0), end4_low[7:0]};
 
+  // Translated lengths. An inner IPv4 packet gets a 40-byte IPv6 header and an outer IPv4
+  // header, so the new outer total length, UDP length - 4*IHL + 60, is the largest of them. It
+  // passes 65,535 exactly when the UDP length is at least 0xFFC0 + 4*(IHL + 1).
+  logic oversize;
+
+  assign oversize = inner_v4 & (&udp_length[15:6]) & (udp_length[5:2] > ihl);
+
   // inner IPv4 L4 header at L = 44 + 4b
   logic [31:0] l4_at;
   logic [7:0]  l4_offset4;
@@ -416,6 +423,7 @@ module parser
     drops_c4[DROP_OTHER_PROTOCOL] <= ~inner_ip | (inner_v4 & ~tcp4 & ~udp4);
     drops_c4[DROP_TTL] <= inner_ip & (hop <= 8'd1);
     drops_c4[DROP_FAMILY] <= inner_ip & (inner_v6 == outer_v6_c3);
+    drops_c4[DROP_MTU] <= oversize;
     fields_c4 <= fields;
     in1_c4 <= in1_c3;
     in2_c4 <= in2;
@@ -438,6 +446,22 @@ module parser
     dont_fragment_c4 <= tunnel_c3[36][6];
     window_c4 <= window[LAST:90];
   end
+
+  // Inner IPv4 option walk. It reads the options at the offsets of an outer IPv6 header, the
+  // only outer family an inner IPv4 packet is translated under, and only a header whose L4
+  // checksum lies in the window is walked (any other is too_deep).
+  logic source_route;
+
+  parser_options #(
+    .WINDOW (WINDOW)
+  ) u_options (
+    .clk          (clk),
+    .start_c3     (start_c3),
+    .beat_data    (beat_raw.data),
+    .body_c3      (body_c3[127:104]),
+    .vlan_c2      (vlan_c2),
+    .source_route (source_route)
+  );
 
   // cycle 4: inner IPv4 L4 checks, frame length, padding sum
 
@@ -504,6 +528,7 @@ module parser
 
   logic        start_c5;
   logic [12:2] drops_c5;
+  logic        options_c5;
   parsed_t     fields_c5;
   logic        long_frame_c5;
   logic [15:0] checksum4_c5;
@@ -523,7 +548,8 @@ module parser
     drops_c5[DROP_TOO_DEEP] <= drops_c4[DROP_TOO_DEEP] | (padded_c4 & (udp_end_c4 > 9'(WINDOW))) |
                                (inner_v4_c4 & deep4);
     drops_c5[DROP_UDP_ZERO] <= inner_v4_c4 & udp4_c4 & (checksum4 == 16'h0000);
-    drops_c5[DROP_MTU] <= inner_v4_c4 & mtu4;
+    drops_c5[DROP_MTU] <= drops_c4[DROP_MTU] | (inner_v4_c4 & mtu4);
+    options_c5 <= inner_v4_c4 & fields_c4.outer_v6 & ~deep4;
     fields_c5 <= fields_c4;
     long_frame_c5 <= in3;
     checksum4_c5 <= checksum4;
@@ -542,7 +568,8 @@ module parser
 
   always_comb begin
     drops = drops_c5;
-    drops[DROP_MALFORMED] = drops_c5[DROP_MALFORMED] | (inner_v6_c5 & walk_malformed);
+    drops[DROP_MALFORMED] = drops_c5[DROP_MALFORMED] | (inner_v6_c5 & walk_malformed) |
+                            (options_c5 & source_route);
     drops[DROP_FRAGMENT] = drops_c5[DROP_FRAGMENT] | (inner_v6_c5 & walk_fragment);
     drops[DROP_TOO_DEEP] = drops_c5[DROP_TOO_DEEP] | (inner_v6_c5 & walk_deep);
     drops[DROP_OTHER_PROTOCOL] = drops_c5[DROP_OTHER_PROTOCOL] |

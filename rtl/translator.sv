@@ -249,7 +249,9 @@ module translator
     end
   end
 
-  // UDP length with the new inner header
+  // UDP length with the new inner header. It fits in 16 bits, as does the outer IPv4 total
+  // length formed from it, because the parser drops as mtu any frame whose translated lengths
+  // would pass 65,535.
   logic [15:0] udp_length;
 
   assign udp_length = stage1_udp_length_in + (stage1_to_ipv4 ? 16'd20 : 16'd40);
