@@ -10,7 +10,7 @@ module delay_line
   input  beat_t      beat_in,
   output beat_t      beat_out,
   input  bist_t      bist,
-  input  logic       bist_want,
+  input  logic       bist_wait,
   output logic       line_free,
   output logic [3:0] bist_fail
 );
@@ -39,13 +39,14 @@ module delay_line
   end
 
   // beats that BIST must wait for
-  // A frame is live when it starts before BIST wants the macros. BIST takes them only once no
+  // A frame is live when it starts before BIST wants the macros, which it does from the start
+  // of a run, while it waits for them and after it took them. BIST takes them only once no
   // live beat is left to write or read, because the realigner may still forward such a frame.
   logic         frame_live;
   logic         live_in;
   logic [D+1:1] line_live;
 
-  assign live_in = beat_in.valid & (beat_in.sof ? ~bist_want : frame_live);
+  assign live_in = beat_in.valid & (beat_in.sof ? ~(bist.sel | bist_wait) : frame_live);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -15,6 +15,7 @@ module mbist
   output bist_t       bist,
   input  logic        line_free,
   output bist_t       bist_line,
+  output logic        line_wait,
   input  logic [11:0] bist_fail,
   output logic        bist_done,
   output logic [11:0] bist_failed
@@ -84,7 +85,6 @@ module mbist
     if (rst) begin
       run_seen <= 1'b0;
       selected <= 1'b0;
-      line_selected <= 1'b0;
       waiting <= 1'b0;
       active <= 1'b0;
       write <= 1'b0;
@@ -107,7 +107,6 @@ module mbist
 
       if (start) begin
         selected <= 1'b1;
-        line_selected <= line_free;
         waiting <= ~line_free;
         active <= line_free;
         write <= 1'b1;
@@ -117,13 +116,11 @@ module mbist
         failed <= '0;
       end else if (stop) begin
         selected <= 1'b0;
-        line_selected <= 1'b0;
         waiting <= 1'b0;
         active <= 1'b0;
         compare <= 1'b0;
       end else if (waiting) begin
         if (line_free) begin
-          line_selected <= 1'b1;
           waiting <= 1'b0;
           active <= 1'b1;
         end
@@ -154,10 +151,14 @@ module mbist
   assign bist.wbit = element[0];
   assign bist.exp = ~element[0];
 
-  always_comb begin
-    bist_line = bist;
-    bist_line.sel = line_selected;
-  end
+  assign line_selected = selected & ~waiting;
+  assign line_wait = waiting;
+  assign bist_line.sel = line_selected;
+  assign bist_line.ce = active;
+  assign bist_line.we = write;
+  assign bist_line.addr = address;
+  assign bist_line.wbit = element[0];
+  assign bist_line.exp = ~element[0];
 
   assign bist_done = done;
   assign bist_failed = failed;

@@ -89,6 +89,7 @@ module siit_pipe
   bist_t       bist;
   bist_t       bist_line;
   logic        line_free;
+  logic        line_wait;
   logic [11:0] bist_fail;
 
   mbist u_mbist (
@@ -99,6 +100,7 @@ module siit_pipe
     .bist        (bist),
     .line_free   (line_free),
     .bist_line   (bist_line),
+    .line_wait   (line_wait),
     .bist_fail   (bist_fail),
     .bist_done   (bist_done),
     .bist_failed (bist_failed)
@@ -351,7 +353,7 @@ module siit_pipe
     .beat_in   (beat_in),
     .beat_out  (delayed),
     .bist      (bist_line),
-    .bist_want (bist.sel),
+    .bist_wait (line_wait),
     .line_free (line_free),
     .bist_fail (bist_fail[3:0])
   );
