@@ -244,45 +244,45 @@ Scan chains
 Every flop of ``clk_core`` and ``clk_ctrl`` is a scan flop on one of 24 chains. Only the TAP
 and the two stages of each reset synchronizer are left out. The chains are stitched in
 placement order, band by band from the south edge, so chain 0 is the southernmost. Chain ``k``
-runs from ``scan_in[k]`` to ``scan_out[k]``. The table gives the run of record's chains, the
-clocks that each passes in chain order (core for ``clk_core``, ctrl for ``clk_ctrl``), its
-lockup latches, and the pin positions in um along the south edge.
+runs from ``scan_in[k]`` to ``scan_out[k]``. The table gives the run of record's chains, their
+lockup latches and the pin positions in um along the south edge (``scripts/chain_table.py``
+writes it from the layout facts and the chain order). Every chain but chain 0 is all
+``clk_core``.
 
-=====  =========  ==========  =====  ================  =======
-chain  scan_in x  scan_out x  flops  clocks            latches
-=====  =========  ==========  =====  ================  =======
-0      215.63     216.14      773    core, ctrl, core  2
-1      216.64     217.17      773    core              0
-2      217.64     218.13      774    core              0
-3      218.65     219.15      773    core              0
-4      219.66     220.11      774    core              0
-5      220.62     221.14      773    core              0
-6      221.63     222.16      773    core              0
-7      222.64     223.12      774    core              0
-8      223.64     224.14      773    core              0
-9      224.65     225.17      774    core              0
-10     225.66     226.13      773    core              0
-11     226.62     227.15      774    core              0
-12     227.63     228.11      773    core              0
-13     228.64     229.14      773    core              0
-14     229.64     230.16      774    core              0
-15     230.65     231.12      773    core              0
-16     231.66     232.14      774    core              0
-17     232.62     233.17      773    core              0
-18     233.63     234.13      773    core              0
-19     234.64     235.15      774    core              0
-20     235.64     236.11      773    core              0
-21     236.65     237.14      774    core              0
-22     237.66     238.16      773    core              0
-23     238.62     239.12      774    core              0
-=====  =========  ==========  =====  ================  =======
+=====  =========  ==========  =====  =======
+chain  scan_in x  scan_out x  flops  latches
+=====  =========  ==========  =====  =======
+0      215.63     216.14      793    2
+1      216.64     217.17      793    0
+2      217.64     218.13      794    0
+3      218.65     219.15      793    0
+4      219.66     220.11      793    0
+5      220.62     221.14      794    0
+6      221.63     222.16      793    0
+7      222.64     223.12      793    0
+8      223.64     224.14      794    0
+9      224.65     225.17      793    0
+10     225.66     226.13      793    0
+11     226.62     227.15      794    0
+12     227.63     228.11      793    0
+13     228.64     229.14      793    0
+14     229.64     230.16      794    0
+15     230.65     231.12      793    0
+16     231.66     232.14      793    0
+17     232.62     233.17      794    0
+18     233.63     234.13      793    0
+19     234.64     235.15      793    0
+20     235.64     236.11      794    0
+21     236.65     237.14      793    0
+22     237.66     238.16      793    0
+23     238.62     239.12      794    0
+=====  =========  ==========  =====  =======
 
 Chain 0 passes into ``clk_ctrl`` and back. Its lockup latches (``DLLx1``, each on the clock
-that launches into it) sit between flops 34 and 35, where it enters ``clk_ctrl``
-(``scan_lockup_0_0`` at (169.3, 3.8) um), and between flops 123 and 124, where it returns to
-``clk_core`` (``scan_lockup_0_1`` at (188.1, 4.9) um), in the run of record. Flops are counted
-from ``scan_in``, and flops 35 to 123 are the 89 flops of ``clk_ctrl``. The scan shift
-simulation passed all 24 chains and both latches on the run of record's final netlist. The full order of every chain comes out of the flow with the layout
+that launches into it) sit between flops 36 and 37, where it enters ``clk_ctrl``
+(``scan_lockup_0_0``), and between flops 125 and 126, where it returns to ``clk_core``
+(``scan_lockup_0_1``). Flops are counted from ``scan_in``, and flops 37 to 125 are the 89 flops
+of ``clk_ctrl``. The full order of every chain comes out of the flow with the layout
 (``scan_chains.txt`` in the build folder).
 
 Shift
@@ -296,8 +296,8 @@ shift. ``trst_n`` must stay high throughout, because it ends test mode.
 ``clk_core`` and ``clk_ctrl`` run at 100 MHz from one source, in phase, and ``scan_en`` is
 high. Each rising edge moves every chain by one flop. The tester changes ``scan_in`` and
 ``scan_en`` between 0 and 4.0 ns after a rising edge, and ``scan_out`` is valid from 6.0 ns
-after a rising edge until the next one. A load takes 774 shift cycles (7.74 us), as many as
-the longest chain has flops, and the chains of 773 flops take one padding bit ahead of their
+after a rising edge until the next one. A load takes 794 shift cycles (7.94 us), as many as
+the longest chain has flops, and the chains of 793 flops take one padding bit ahead of their
 data. The unload of one pattern overlaps the load of the next. The lockup latches add no
 shift cycle. Each scan flop has only an inverted output, so a bit is inverted at every flop
 it passes, and the pattern generator must take each chain's polarity from the netlist.
