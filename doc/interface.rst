@@ -298,8 +298,9 @@ Counters
 A frame is counted in frames in at its start (cycle 2), and in frames out or one drop class at
 its drop decision (cycle 13), in the cycles of the specification, section Pipeline schedule. An
 interface error counts at cycle 2 of the later frame for an early start and at cycle 3 + i for a
-gap after beat i, and a late length error at cycle 17 + n of a frame of n beats. In a quiet
-pipe, frames in equals frames out plus all drops.
+gap after beat i, and a late length error at cycle 17 + n of a frame of n beats. The counter
+steps one cycle after the cycle of its event. In a quiet pipe, frames in equals frames out plus
+all drops.
 
 Where requests meet
 -------------------
@@ -325,8 +326,8 @@ Where requests meet
      - dropped; the sweep after the run leaves the entry zero like every other
    * - counter read while counting
      - returns the count at the core cycle of the read; the order of a read and an increment in that cycle is free
-   * - counter clear and increment in one cycle
-     - the counter holds the increment (1)
+   * - counter clear in the cycle in which the counter steps
+     - the counter holds that step (1)
    * - register access while a table command waits
      - happens only after ``rst_ctrl_n`` (below), because the master otherwise waits for the acknowledge of the table command first
    * - ``rst_core_n`` during an access
