@@ -273,7 +273,7 @@ Tables.
 The entry formats and hash functions are in the specification, section Tables. The header
 path reads each configuration register once for every frame, so a write may come during
 traffic. Every frame that starts after the acknowledge carries the new value, and a frame that
-starts up to 32 core cycles before it may carry either. A frame carries one value of each
+starts up to 36 core cycles before it may carry either. A frame carries one value of each
 register throughout its header and checksums.
 
 Counters

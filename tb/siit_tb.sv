@@ -924,6 +924,7 @@ module siit_tb;
   // expected egress frames of one record, one a table version combination
   function automatic void build_variants(record_t record);
     variants.delete();
+    variant_versions.delete();
     variant_tenant.delete();
     variant_source.delete();
     variant_destination.delete();
@@ -1036,6 +1037,11 @@ module siit_tb;
         chosen = v;
     if (!egress_bad && chosen < 0)
       fail($sformatf("%s: egress ends after %0d beats", record_name(egress_record), egress_beat));
+    if (egress_record.kind == EXPECT_CONFIG && chosen >= 0 && chosen < variant_versions.size())
+      for (int r = 0; r < CONFIG_COUNT; r++) begin
+        carried_version.push_back(variant_versions[chosen][r]);
+        carried_start.push_back(egress_record.start);
+      end
     if (egress_record.kind == EXPECT_CONFIG && egress_record.tag >= 0) begin
       config_frames[egress_record.tag]++;
       if (variants.size() > 1)
@@ -1586,6 +1592,14 @@ module siit_tb;
 
   // Log entries of a register that a frame may carry: the last one acknowledged before the
   // frame started, and any later one requested before its first egress beat.
+  // A frame that starts up to CONFIG_EITHER cycles before a write's acknowledge may carry the
+  // old or the new value. The acknowledge is not known yet when such a frame leaves, so each
+  // frame's versions are kept and checked against it at the end of the run.
+  localparam int CONFIG_EITHER = 36;
+  int          variant_versions[$][CONFIG_COUNT];
+  int          carried_version[$];
+  longint      carried_start[$];
+
   function automatic void config_versions(int register, longint start, ref int versions[$]);
     int last;
     last = -1;
@@ -1631,12 +1645,16 @@ module siit_tb;
     int          one[$];
     int          combinations;
     logic [31:0] value [CONFIG_COUNT];
+    int          chosen_version [CONFIG_COUNT][4];
+    int          version [CONFIG_COUNT];
     combinations = 1;
     for (int r = 0; r < CONFIG_COUNT; r++) begin
       config_versions(r, record.start, one);
       choices[r] = (one.size() > 4 || r == CONFIG_MTU) ? 1 : one.size();
-      for (int v = 0; v < choices[r]; v++)
+      for (int v = 0; v < choices[r]; v++) begin
         choice[r][v] = config_log_value[one[v]];
+        chosen_version[r][v] = one[v];
+      end
       combinations *= choices[r];
     end
     for (int c = 0; c < combinations; c++) begin
@@ -1645,11 +1663,13 @@ module siit_tb;
       rest = c;
       for (int r = 0; r < CONFIG_COUNT; r++) begin
         value[r] = choice[r][rest % choices[r]];
+        version[r] = chosen_version[r][rest % choices[r]];
         rest /= choices[r];
       end
       frame = case_expect[case_frames[record.frame].seq].copy();
       patch_config(frame, value);
       variants.push_back(frame);
+      variant_versions.push_back(version);
       variant_tenant.push_back(-1);
       variant_source.push_back(-1);
       variant_destination.push_back(-1);
@@ -2532,6 +2552,17 @@ module siit_tb;
         $display("%s: %0d writes, %0d frames, %0d of them in a write window, %0d wrong", config_name[r],
                  writes, config_frames[r], config_window_frames[r], config_wrong[r]);
     end
+    // a value may come only from a write acknowledged at most CONFIG_EITHER cycles after the
+    // frame's start, or from the last one acknowledged before it
+    foreach (carried_version[i]) begin
+      int k;
+      k = carried_version[i];
+      if (config_log_ack[k] > carried_start[i] + CONFIG_EITHER)
+        fail($sformatf("frame started at cycle %0d carries the %s value written with acknowledge at cycle %0d",
+                       carried_start[i], config_name[config_log_register[k]], config_log_ack[k]));
+    end
+    $display("configuration window: %0d register values checked against %0d cycles before the acknowledge",
+             carried_version.size(), CONFIG_EITHER);
     check_config("after the writes in traffic");
     finish_run();
   endtask
