@@ -12,6 +12,7 @@ proc test_view {on} {
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_pins test_mode/QN]
     unset_case_analysis [get_pins u_mbist.selected/QN]
+    unset_case_analysis [get_pins u_mbist.line_selected/QN]
     unset_path_exceptions -hold -from [get_clocks clk_ctrl] -to [get_clocks clk_core]
     unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks clk_ctrl]
     unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
@@ -20,6 +21,7 @@ proc test_view {on} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 1 [get_pins test_mode/QN]
     set_case_analysis 1 [get_pins u_mbist.selected/QN]
+    set_case_analysis 1 [get_pins u_mbist.line_selected/QN]
     set_false_path -hold -from [get_clocks clk_ctrl] -to [get_clocks clk_core]
     set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ctrl]
     set_false_path -hold -from [get_ports {scan_in[*]}]
@@ -27,19 +29,22 @@ proc test_view {on} {
   }
 }
 
-# BIST mode's setup: the select on (its flop's QN low)
+# BIST mode's setup: the selects on (their flops' QN low)
 proc bist_view {on} {
   set_case_analysis [expr {$on ? 0 : 1}] [get_pins u_mbist.selected/QN]
+  set_case_analysis [expr {$on ? 0 : 1}] [get_pins u_mbist.line_selected/QN]
 }
 
 # Capture mode's setup: test mode on, the BIST select free
 proc capture_view {on} {
   if {$on} {
     unset_case_analysis [get_pins u_mbist.selected/QN]
+    unset_case_analysis [get_pins u_mbist.line_selected/QN]
     set_case_analysis 0 [get_pins test_mode/QN]
   } else {
     set_case_analysis 1 [get_pins test_mode/QN]
     set_case_analysis 1 [get_pins u_mbist.selected/QN]
+    set_case_analysis 1 [get_pins u_mbist.line_selected/QN]
   }
 }
 

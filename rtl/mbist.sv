@@ -85,6 +85,7 @@ module mbist
     if (rst) begin
       run_seen <= 1'b0;
       selected <= 1'b0;
+      line_selected <= 1'b0;
       waiting <= 1'b0;
       active <= 1'b0;
       write <= 1'b0;
@@ -107,6 +108,7 @@ module mbist
 
       if (start) begin
         selected <= 1'b1;
+        line_selected <= line_free;
         waiting <= ~line_free;
         active <= line_free;
         write <= 1'b1;
@@ -116,11 +118,13 @@ module mbist
         failed <= '0;
       end else if (stop) begin
         selected <= 1'b0;
+        line_selected <= 1'b0;
         waiting <= 1'b0;
         active <= 1'b0;
         compare <= 1'b0;
       end else if (waiting) begin
         if (line_free) begin
+          line_selected <= 1'b1;
           waiting <= 1'b0;
           active <= 1'b1;
         end
@@ -151,7 +155,6 @@ module mbist
   assign bist.wbit = element[0];
   assign bist.exp = ~element[0];
 
-  assign line_selected = selected & ~waiting;
   assign line_wait = waiting;
   assign bist_line.sel = line_selected;
   assign bist_line.ce = active;
