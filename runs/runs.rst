@@ -151,3 +151,12 @@ SS, hold at FF with ideal clocks), in ps. Overflow is the global placer's final 
      - 0 router markers; sign-off ``drc`` pass
      - 13,515
      - ``record.rst``, ``signoff_record.txt``, ``paths_record.txt``
+   * - tenth run: the six function mends (RTL of 69104d1)
+     - global routes repaired, stopped in the detailed route (bist and capture setup -67.4)
+     - 28.4 (global route)
+     - 0.0 (global route)
+     - 10.0 (global route)
+     - 0 (global route)
+     - not routed
+     - not read
+     - ``tenth.rst``
