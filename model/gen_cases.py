@@ -1251,6 +1251,14 @@ def limits(window):
         for ihl in range(8, 16, 3):
             nops = 4 * (ihl - 5) - len(route_option(kind, 8))
             expired.append((bytes([1]) * nops + route_option(kind, 8), "last in the options"))
+
+        # Types that share the route types' copied flag, class and odd number: an extended
+        # security option (133) or an unassigned type whose third byte would be an unexpired
+        # pointer, at every byte of the options that a 144-byte window walks
+        for position in range(kind % 2, 29, 2):
+            other = 133 if kind == model.LOOSE_SOURCE_ROUTE else 143
+            expired.append((bytes([1]) * position + bytes([other, 4, 4, 0]),
+                            f"type {other} with a pointer-like byte at option byte {position}"))
         for options, note, live in [item + (True,) for item in unexpired] + [item + (False,) for item in expired]:
             options = padded(options)
             ihl = 5 + len(options) // 4
