@@ -3,9 +3,10 @@ Integration notes
 
 These notes are for the chip team that places 32 Cobblestone-SIIT pipes, one per 400G port
 group. The function and the registers are in the specification and the interface document.
-The layout figures come from the run of record, the ninth layout run, built by ``make signoff``
-from a clean checkout at commit a31c635 on the fixed outline of 272.16 x 181.44 um (the
-specification, section Floorplan). Its sign-off run ended SIGNOFF PASS.
+The layout figures come from release 1.0's run of record, the ninth layout run, built by
+``make signoff`` from a clean checkout at commit a31c635 on the fixed outline of 272.16 x
+181.44 um (the specification, section Floorplan). Its sign-off run ended SIGNOFF PASS. The
+scan chains are those of the current RTL, whose layout is not yet signed off.
 
 Clocks
 ------
@@ -244,9 +245,10 @@ Scan chains
 Every flop of ``clk_core`` and ``clk_ctrl`` is a scan flop on one of 24 chains. Only the TAP
 and the two stages of each reset synchronizer are left out. The chains are stitched in
 placement order, band by band from the south edge, so chain 0 is the southernmost. Chain ``k``
-runs from ``scan_in[k]`` to ``scan_out[k]``. The table gives the run of record's chains, their
-lockup latches and the pin positions in um along the south edge (``scripts/chain_table.py``
-writes it from the layout facts and the chain order). Every chain but chain 0 is all
+runs from ``scan_in[k]`` to ``scan_out[k]``. The table gives the chains of the current RTL,
+from the global placement of the eleventh layout run, which fixes them, with their lockup
+latches and the pin positions in um along the south edge (``scripts/chain_table.py`` writes it
+from the layout facts and the chain order). Every chain but chain 0 is all
 ``clk_core``.
 
 =====  =========  ==========  =====  =======
@@ -259,29 +261,29 @@ chain  scan_in x  scan_out x  flops  latches
 4      219.66     220.11      793    0
 5      220.62     221.14      794    0
 6      221.63     222.16      793    0
-7      222.64     223.12      793    0
-8      223.64     224.14      794    0
+7      222.64     223.12      794    0
+8      223.64     224.14      793    0
 9      224.65     225.17      793    0
-10     225.66     226.13      793    0
-11     226.62     227.15      794    0
+10     225.66     226.13      794    0
+11     226.62     227.15      793    0
 12     227.63     228.11      793    0
-13     228.64     229.14      793    0
-14     229.64     230.16      794    0
-15     230.65     231.12      793    0
+13     228.64     229.14      794    0
+14     229.64     230.16      793    0
+15     230.65     231.12      794    0
 16     231.66     232.14      793    0
-17     232.62     233.17      794    0
-18     233.63     234.13      793    0
+17     232.62     233.17      793    0
+18     233.63     234.13      794    0
 19     234.64     235.15      793    0
-20     235.64     236.11      794    0
-21     236.65     237.14      793    0
+20     235.64     236.11      793    0
+21     236.65     237.14      794    0
 22     237.66     238.16      793    0
 23     238.62     239.12      794    0
 =====  =========  ==========  =====  =======
 
 Chain 0 passes into ``clk_ctrl`` and back. Its lockup latches (``DLLx1``, each on the clock
-that launches into it) sit between flops 36 and 37, where it enters ``clk_ctrl``
-(``scan_lockup_0_0``), and between flops 125 and 126, where it returns to ``clk_core``
-(``scan_lockup_0_1``). Flops are counted from ``scan_in``, and flops 37 to 125 are the 89 flops
+that launches into it) sit between flops 59 and 60, where it enters ``clk_ctrl``
+(``scan_lockup_0_0``), and between flops 148 and 149, where it returns to ``clk_core``
+(``scan_lockup_0_1``). Flops are counted from ``scan_in``, and flops 60 to 148 are the 89 flops
 of ``clk_ctrl``. The full order of every chain comes out of the flow with the layout
 (``scan_chains.txt`` in the build folder).
 

@@ -9,24 +9,51 @@ BIST and a TAP. The chip places it 32 times, once per 400G port group.
 
 ![routed layout, metal 2 to 7](runs/final.png)
 
-**Release 1.0.** The run of record, the ninth layout run, was built by
-`make signoff SIGNOFF_ARGS=--record` from a clean clone of commit a31c635 with an empty build
-folder, from synthesis through the full sign-off run, and ended with **SIGNOFF PASS** (27
-checks passed, an empty pending list; `runs/record.rst`, `runs/signoff_record.txt`). The
-release bars, `signoff run signoff/siit_pipe.toml --release` on that build, ended with
-**SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels and faults not applicable)** (`runs/signoff_release.txt`). Every figure below comes from the run of record
-unless its row names another.
+**State.** The RTL at commit 560362c is release 1.0's RTL (commit 32c83b5) with six
+function mends: the outer header's configuration values carried with the frame, the
+expected length in 17 bits, BIST taking the delay-line macros only after the frames that are
+still forwarded, a held mapping write dropped when BIST takes the tables, frames whose
+translated lengths pass 65,535 dropped as mtu, and inner IPv4 packets with an unexpired source
+route dropped as malformed. The bench, mutants and coverage pass on it in CI. This RTL is
+**not yet signed off**: the tenth layout run (RTL of 69104d1) missed setup in the bist and
+capture views on its repaired global routes (-67.4 ps, `runs/tenth.rst`), commit 560362c
+removes the cause, and the eleventh run, from synthesis in a clean clone of 560362c, had not
+finished at this commit.
+
+**Release 1.0** (tag v1.0, commit f6ebb35) is the last signed-off layout. Its run of record,
+the ninth layout run, was built by `make signoff SIGNOFF_ARGS=--record` from a clean clone of
+commit a31c635 with an empty build folder and ended with **SIGNOFF PASS** (27 checks passed,
+an empty pending list; `runs/record.rst`, `runs/signoff_record.txt`), and the release bars
+on that build ended with **SIGNOFF PASS** (29 checks; `runs/signoff_release.txt`). The layout
+figures below are that run's, on the RTL of release 1.0, unless a row names another run.
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 chip team's notes are in `doc/integration.rst`, and the review table is `doc/design_review.rst`.
 
-**RTL freeze.** The RTL is frozen at commit 32c83b5. After it, an RTL change needs a reason
+**RTL freeze.** The RTL is frozen at commit 560362c. After it, an RTL change needs a reason
 from a report, a review row or a failing test.
+
+## Current RTL
+
+What has been shown on the RTL of commit 560362c so far. The eleventh layout run is the one
+that is to sign it off.
+
+| item | result | run |
+|---|---|---|
+| bench, 12 runs (the three that fail on release 1.0: `config_traffic`, `bist_traffic`, `limits`) | pass, 100% throughput, 20 cycles on every frame, BIST done read 2,670 cycles after BIST_RUN on an idle pipe | CI `bench`, commit c8f54ee |
+| coverage | 99.7% of lines, 97.8% of branches | CI dry run at commit 69104d1 |
+| mutants | 29 of 30, 18 of 20 in control logic; the survivor outside control logic gets a case in c8f54ee | CI dry run at commit 69104d1 |
+| four-state reset simulation | 0 unknown of 132,886 samples | CI dry run at commit 69104d1 |
+| scan chains at global placement | 24 of 793 to 794 flops, two lockup latches in chain 0 | eleventh run, `scripts/check_floorplan.py` |
+| utilization at the floorplan | 50.3% | eleventh run |
+| setup after placement repair, every view at SS | 0.3 ps | eleventh run, `place.rpt` |
+| setup on the repaired global routes | func 28.4 ps, bist and capture -67.4 ps, mended by commit 560362c | tenth run, `runs/tenth.rst` |
 
 ## Targets and results
 
-Figures from the run of record (RTL of commit 32c83b5, flow of commit a31c635; `runs/record.rst`,
-main sign-off figures in `runs/signoff.csv`), unless the last column names another run.
+Layout figures from release 1.0's run of record (RTL of commit 32c83b5, flow of commit
+a31c635; `runs/record.rst`, main sign-off figures in `runs/signoff.csv`), unless the last
+column names another run. Bench figures are those of the current RTL in CI.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -78,21 +105,39 @@ analysis. None is committed.
 ## What is closed and what is open
 
 Closed: specification, interface, review table and integration notes; the reference model and
-its generated cases; the RTL, frozen; the self-checking testbench; mutants and coverage at
-their bars, in CI; the four-state reset simulation; constraints for the four modes; the flow
-from synthesis to GDS with every mode repaired in the layout stages, the port registers
-balanced at the tree and the ECO stage kept for residue; the run of record from a clean
-checkout with SIGNOFF PASS (milestone 3); the hand-off views, the integration notes and
-the release bars (release 1.0).
+its generated cases; the RTL, frozen with the six function mends; the self-checking
+testbench, with a run for each mend that fails on release 1.0; mutants and coverage at their
+bars, in CI; the four-state reset simulation; constraints for the four modes; the flow from
+synthesis to GDS with every mode repaired in the layout stages, the port registers balanced
+at the tree and the ECO stage kept for residue; the floorplan check in CI, which fails on
+plain flops and on a placed design without scan flops; release 1.0's run of record with
+SIGNOFF PASS, its hand-off views and release bars.
 
 Open:
-1. Setup and hold margins at sign-off are small (7.8 and 2.9 ps) and rest partly on the
+1. The RTL with the function mends has no signed-off layout yet. The eleventh run lays out
+   commit 560362c; until it ends with SIGNOFF PASS, the layout figures, views and chain table
+   stand for release 1.0's RTL (the chain table already gives the new chains).
+2. Setup and hold margins at sign-off are small (7.8 and 2.9 ps) and rest partly on the
    macros' typical-only view with a 10% derate, so macro paths are estimates.
-2. The placed instance count stays far above the 50,000 estimate.
-3. The port-register balance at the tree runs before the macro clocks and clock-net repair,
+3. The placed instance count stays far above the 50,000 estimate.
+4. The port-register balance at the tree runs before the macro clocks and clock-net repair,
    which took the worst port register from at most 25 ps back to 33.5 ps on the placed
    estimate (31.6 ps at sign-off, limit 50).
-4. The at-speed test reference is cited by subject and section: its stored copy has no title.
+5. The at-speed test reference is cited by subject and section: its stored copy has no title.
+6. Mutants that survive on the current RTL: a core reset that leaves the translator's valid
+   flag (equivalent at the minimum reset length of 16 cycles, which flushes the stage), and
+   BIST done taken while the last compare is still in flight (it would miss a fault that only
+   the march's last read sees; the macro models hold a stuck bit, which an earlier read finds).
+7. The inner IPv4 option walk is about 1,650 cells and its walk cycle is the parser's longest
+   path (about 650 ps unplaced at SS). Its timing has been seen at the 144-byte window only;
+   from 156 bytes its second half has six group steps (about 930 ps unplaced), so a build at
+   such a window would first move part of the walk into cycle 5. The sign-off bench runs the
+   144-byte window only, since it cannot set parameters; all runs passed at 192 bytes by hand
+   with the parser of commit 642fa4b.
+8. The bench checks the loaded-pipe BIST bound at the resolution of a TCK period (20 core
+   cycles), and the configuration window of 36 cycles at one phase of `clk_ctrl` to
+   `clk_core`. Malformed option lists (a length of 0 or 1, an option running past the header)
+   are not in the bench.
 
 ## Building
 
