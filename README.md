@@ -126,8 +126,9 @@ Open:
 5. The at-speed test reference is cited by subject and section: its stored copy has no title.
 6. Mutants that survive on the current RTL: a core reset that leaves the translator's valid
    flag (equivalent at the minimum reset length of 16 cycles, which flushes the stage), and
-   BIST done taken while the last compare is still in flight (it would miss a fault that only
-   the march's last read sees; the macro models hold a stuck bit, which an earlier read finds).
+   BIST done set while the last compare is still in flight. That compare still reaches the
+   status in the same edge, so only done comes two core cycles early, which the bench, reading
+   the status through the TAP in steps of one TCK period (20 core cycles), does not resolve.
 7. The inner IPv4 option walk is about 1,650 cells and its walk cycle is the parser's longest
    path (about 650 ps unplaced at SS). Its timing has been seen at the 144-byte window only;
    from 156 bytes its second half has six group steps (about 930 ps unplaced), so a build at
