@@ -1252,6 +1252,19 @@ def limits(window):
             nops = 4 * (ihl - 5) - len(route_option(kind, 8))
             expired.append((bytes([1]) * nops + route_option(kind, 8), "last in the options"))
 
+        # malformed lists: a length below 2 or past the header end ends the walk, and a route
+        # option counts whatever its own length
+        unexpired += [
+            (bytes([kind, 1, 1, 0]), "length one, pointer one"),
+            (bytes([kind, 0, 0, 0]), "length zero, pointer zero"),
+            (bytes([kind, 40, 4, 0]), "length past the header end"),
+        ]
+        expired += [
+            (bytes([68, 0]) + route_option(kind, 4), "unexpired, behind an option of length zero"),
+            (bytes([68, 1]) + route_option(kind, 4), "unexpired, behind an option of length one"),
+            (bytes([68, 40, 5, 0]) + route_option(kind, 4), "unexpired, behind an option running past the header end"),
+        ]
+
         # Types that share the route types' copied flag, class and odd number: an extended
         # security option (133) or an unassigned type whose third byte would be an unexpired
         # pointer, at every byte of the options that a 144-byte window walks

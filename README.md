@@ -138,8 +138,7 @@ Open:
    with the parser of commit 642fa4b.
 8. The bench checks the loaded-pipe BIST bound at the resolution of a TCK period (20 core
    cycles), and the configuration window of 36 cycles at one phase of `clk_ctrl` to
-   `clk_core`. Malformed option lists (a length of 0 or 1, an option running past the header)
-   are not in the bench.
+   `clk_core`.
 
 ## Building
 
