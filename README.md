@@ -49,6 +49,7 @@ that is to sign it off.
 | setup after placement repair, every view at SS | 0.3 ps | eleventh run, `place.rpt` |
 | clock tree | port-register skew 28.9 ps at SS after the balance (34.5 as built), setup -2.0 ps and hold 9.2 ps before the global routes | eleventh run, `cts.rpt` |
 | setup on the repaired global routes | func 28.4 ps, bist and capture -67.4 ps, mended by commit 560362c | tenth run, `runs/tenth.rst` |
+| setup and hold on the repaired global routes | setup 41.1 ps in func, bist and capture (-297.8 before repair in all three), hold 10.0 ps at FF in func and the test view, no overflow | eleventh run, `route.rpt` |
 
 ## Targets and results
 
