@@ -49,8 +49,9 @@ the largest distance of a port register's clock arrival from their mean at SS.
      - 10.0
      -
 
-The global placement held 24 chains of 793 to 794 flops and 85,368 placed instances at
-50.3% utilization of the floorplan. Synthesis gave 10,440 um2 of cells.
+The global placement held 24 chains of 793 to 794 flops, and the repaired placement 85,368
+instances (55.2% utilization); the floorplan's utilization was 50.3%. Synthesis gave
+10,440 um2 of cells.
 
 The miss
 --------
