@@ -160,3 +160,12 @@ SS, hold at FF with ideal clocks), in ps. Overflow is the global placer's final 
      - not routed
      - not read
      - ``tenth.rst``
+   * - eleventh run: the function mends with the delay-line select as a register (RTL of 560362c)
+     - global routes repaired, detailed route under way at this record
+     - 41.1 (global route, every view)
+     - 0.0 (global route)
+     - 10.0 (global route)
+     - 0 (global route)
+     - not finished
+     - not read
+     - ``eleventh.rst``
