@@ -161,11 +161,11 @@ SS, hold at FF with ideal clocks), in ps. Overflow is the global placer's final 
      - not read
      - ``tenth.rst``
    * - eleventh run: the function mends with the delay-line select as a register (RTL of 560362c)
-     - global routes repaired, detailed route under way at this record
-     - 41.1 (global route, every view)
-     - 0.0 (global route)
-     - 10.0 (global route)
+     - routed (no ECO needed); stopped before the GDS and sign-off ended
+     - 20.1 (routed, every view)
+     - 0.0 (routed)
+     - 6.9 (routed)
      - 0 (global route)
-     - not finished
+     - 0 router markers
      - not read
      - ``eleventh.rst``

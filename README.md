@@ -16,9 +16,10 @@ still forwarded, a held mapping write dropped when BIST takes the tables, frames
 translated lengths pass 65,535 dropped as mtu, and inner IPv4 packets with an unexpired source
 route dropped as malformed. The bench, mutants and coverage pass on it in CI. This RTL is
 **not yet signed off**: the tenth layout run (RTL of 69104d1) missed setup in the bist and
-capture views on its repaired global routes (-67.4 ps, `runs/tenth.rst`), commit 560362c
-removes the cause, and the eleventh run, from synthesis in a clean clone of 560362c, had not
-finished at this commit.
+capture views on its repaired global routes (-67.4 ps, `runs/tenth.rst`), and commit 560362c
+removes the cause. The eleventh run, from synthesis in a clean clone of 560362c, routed the
+die with 0 markers and met setup by 20.1 ps and hold by 6.9 ps in the flow's own timing
+(`runs/eleventh.rst`); its GDS, views and sign-off run had not ended at this commit.
 
 **Release 1.0** (tag v1.0, commit f6ebb35) is the last signed-off layout. Its run of record,
 the ninth layout run, was built by `make signoff SIGNOFF_ARGS=--record` from a clean clone of
@@ -50,6 +51,7 @@ that is to sign it off.
 | clock tree | port-register skew 28.9 ps at SS after the balance (34.5 as built), setup -2.0 ps and hold 9.2 ps before the global routes | eleventh run, `cts.rpt` |
 | setup on the repaired global routes | func 28.4 ps, bist and capture -67.4 ps, mended by commit 560362c | tenth run, `runs/tenth.rst` |
 | setup and hold on the repaired global routes | setup 41.1 ps in func, bist and capture (-297.8 before repair in all three), hold 10.0 ps at FF in func and the test view, no overflow | eleventh run, `route.rpt` |
+| detailed route | 0 markers after six iterations, 79 min; setup 20.1 ps in every view, hold 6.9 ps at FF, no slew or capacitance miss, so no ECO | eleventh run, `runs/eleventh.rst` |
 
 ## Targets and results
 
