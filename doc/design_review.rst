@@ -34,7 +34,7 @@ of the bench and project scripts at the commit that the README names.
      - serious
      - Macro input hold at FF: 50 ps plus 8 ps against about 40 ps of clock-to-output, about -18 ps on 1,776 inputs.
      - Macro clocks early where setup allows, one delay cell per remaining input, counted in the hold-buffer figure.
-     - sign-off of the run of record (``record.rst``, ninth run, commit a31c635): hold met in every mode at SS, TT and FF, worst 2.9 ps at FF, with no hold miss at any input, macro inputs included; hold buffers 3.04% of cell area. Closed
+     - sign-off of the run of record (``eleventh.rst``, eleventh run, commit 560362c): hold met in every mode at SS, TT and FF, worst 6.9 ps at FF, with no hold miss at any input, macro inputs included; hold buffers 3.12% of cell area. Closed
    * - R5
      - moderate
      - A length fault in a long frame shows at TLAST after its first beats have left.
@@ -64,12 +64,12 @@ of the bench and project scripts at the commit that the README names.
      - moderate
      - ``scan_en`` held in every mode, so its 10,000-load net was never timed.
      - ``scan_en`` free in ``shift`` with its 4.0 ns input delay.
-     - sign-off ``shift`` timing of the run of record (``record.rst``, ninth run, commit a31c635): ``scan_en`` is timed on both edges, setup met (worst shift setup 1,797 ps) and hold met (worst 2.9 ps at FF, 16.6 ps at SS). Closed
+     - sign-off ``shift`` timing of the run of record (``eleventh.rst``, eleventh run, commit 560362c): ``scan_en`` is timed on both edges, setup met (worst shift setup 2,484 ps) and hold met (worst 6.9 ps at FF, 22.5 ps at SS). Closed
    * - R11
      - moderate
      - Adding ``macro_mw`` counts each macro twice; the bump lattice gives about 3% against 2.4%.
      - No ``macro_mw``; bumps stated per rail; M8 and M9 sized from the first power run.
-     - sign-off ``power`` and ``ir`` with the bump feed points (``signoff/bumps.toml``) on the run of record (``record.rst``, ninth run): pass, worst static drop VDD 1.44% and VSS 1.73% of 0.70 V at the workload's 94.2 mW, against the 2.4% limit. Closed
+     - sign-off ``power`` and ``ir`` with the bump feed points (``signoff/bumps.toml``) on the run of record (``eleventh.rst``, eleventh run): pass, worst static drop VDD 1.45% and VSS 1.93% of 0.70 V at the workload's 95.6 mW, against the 2.4% limit. Closed
    * - R12
      - moderate
      - An IPv4 packet without DF whose IPv6 form exceeds 1,280 bytes must be fragmented, which the pipe cannot do.

@@ -3,10 +3,11 @@ Integration notes
 
 These notes are for the chip team that places 32 Cobblestone-SIIT pipes, one per 400G port
 group. The function and the registers are in the specification and the interface document.
-The layout figures come from release 1.0's run of record, the ninth layout run, built by
-``make signoff`` from a clean checkout at commit a31c635 on the fixed outline of 272.16 x
-181.44 um (the specification, section Floorplan). Its sign-off run ended SIGNOFF PASS. The
-scan chains are those of the current RTL, whose layout is not yet signed off.
+The layout figures come from the run of record, the eleventh layout run, built by ``make
+signoff`` from a clean checkout at commit 560362c (the current RTL) on the fixed outline of
+272.16 x 181.44 um (the specification, section Floorplan); its views and sign-off run were
+finished in the same build at commit f243c4b, which changes no RTL, flow or constraint. The
+sign-off run ended SIGNOFF PASS.
 
 Clocks
 ------
@@ -77,7 +78,7 @@ Timing
 
 The port budgets below hold in every corner. Each input and output delay counts from the clock
 arrival at the block's register nearest the mean arrival of its clock, not from the clock
-pin, and the port registers of ``clk_core`` lie within 31.6 ps of that mean at SS (run of
+pin, and the port registers of ``clk_core`` lie within 31.7 ps of that mean at SS (run of
 record). The reset bounds
 count from the clock edge at the pin. Every input is driven by a ``BUFx2_ASAP7_75t_R``, every output drives 5 fF, and
 the egress outputs drive 10 fF.
@@ -143,18 +144,18 @@ Power enters from bumps on a 50 um grid over the block, VDD and VSS alternating,
 through M9 and M8, which carry nothing else. Signals stop at M7.
 
 The workload is back-to-back minimum-size frames that all translate, with the activity of the
-bench run ``workload``. At the workload the block draws 94.2 mW at 1.0 GHz (run of record),
-of which the 12 macros take 34.3 mW, the clock tree 17.8 mW and leakage 1.7 mW. The macros'
+bench run ``workload``. At the workload the block draws 95.6 mW at 1.0 GHz (run of record),
+of which the 12 macros take 34.3 mW, the clock tree 18.1 mW and leakage 1.7 mW. The macros'
 share comes from their typical view, so the total is an estimate. The static-drop limit
-counts 1.25 times the workload, 117.8 mW.
+counts 1.25 times the workload, 119.5 mW.
 
 The block's locked limit is a static drop of 3% per rail at 1.25 times the workload power.
 Static drop is linear in the load current, so that is 2.4% at the workload. The drop is
 measured from the bump feed points on M9 down to the cell pins, against the 0.70 V supply.
-In the run of record it was 1.44% (10.1 mV) on VDD and 1.73% (12.1 mV) on VSS at the workload,
-which is 1.80% and 2.16% at 1.25 times. The drops of the levels add, so the 3% per rail is
+In the run of record it was 1.45% (10.2 mV) on VDD and 1.93% (13.5 mV) on VSS at the workload,
+which is 1.81% and 2.42% at 1.25 times. The drops of the levels add, so the 3% per rail is
 shared between them. At its locked limit the block could take all of it. As built, it leaves
-1.20% on VDD and 0.84% on VSS of the 3% for the chip's grid, bumps and package.
+1.19% on VDD and 0.58% on VSS of the 3% for the chip's grid, bumps and package.
 
 The supply pins are the M9 straps, 2 um wide and run north to south, in VDD and VSS pairs
 that repeat every 8 um (VSS centred at x = 4.16 + 8k um, VDD 3 um east of it), and the M8
@@ -201,9 +202,8 @@ Views
 -----
 
 ``make views`` writes the hand-off views from the final database into ``views/`` in the
-build folder. For the run of record they were written by its own ``make signoff`` (commit
-a31c635), and the abstract was written again from the same database by commit 7b580eb's
-rule, which adds the M8 supply pins.
+build folder. For the run of record they were written by its own ``make signoff`` (flow
+of commit 560362c).
 
 .. list-table::
    :header-rows: 1

@@ -142,7 +142,7 @@ SS, hold at FF with ideal clocks), in ps. Overflow is the global placer's final 
      - 0 router markers; sign-off ``drc`` pass
      - 13,451
      - ``outline272.rst``, ``signoff_outline272.txt``
-   * - ninth run, the run of record: port registers balanced at the tree, slew margin at the global routes
+   * - ninth run, release 1.0's run of record: port registers balanced at the tree, slew margin at the global routes
      - routed once (the ECO kept the routed database), GDS, views and full sign-off run: SIGNOFF PASS
      - 7.8 (sign-off)
      - 0.0 (sign-off)
@@ -150,7 +150,7 @@ SS, hold at FF with ideal clocks), in ps. Overflow is the global placer's final 
      - 0 (global route)
      - 0 router markers; sign-off ``drc`` pass
      - 13,515
-     - ``record.rst``, ``signoff_record.txt``, ``paths_record.txt``
+     - ``ninth.rst``, ``signoff_ninth.txt``, ``paths_ninth.txt``
    * - tenth run: the six function mends (RTL of 69104d1)
      - global routes repaired, stopped in the detailed route (bist and capture setup -67.4)
      - 28.4 (global route)
@@ -160,12 +160,12 @@ SS, hold at FF with ideal clocks), in ps. Overflow is the global placer's final 
      - not routed
      - not read
      - ``tenth.rst``
-   * - eleventh run: the function mends with the delay-line select as a register (RTL of 560362c)
-     - routed (no ECO needed); stopped before the GDS and sign-off ended
-     - 20.1 (routed, every view)
-     - 0.0 (routed)
-     - 6.9 (routed)
+   * - eleventh run, the run of record: the function mends with the delay-line select as a register (RTL of 560362c)
+     - routed once (the ECO kept the routed database), GDS, views and full sign-off run: SIGNOFF PASS
+     - 20.1 (sign-off)
+     - 0.0 (sign-off)
+     - 6.9 (sign-off)
      - 0 (global route)
-     - 0 router markers
-     - not read
-     - ``eleventh.rst``
+     - 0 router markers; sign-off ``drc`` pass
+     - 13,853
+     - ``eleventh.rst``, ``signoff_record.txt``, ``paths_record.txt``

@@ -113,8 +113,8 @@ Sign-off
 
 The sign-off run read an empty pending list and ended **SIGNOFF PASS** (27 checks passed;
 lock, frozen, antenna, rebuilt, levels, faults and record not applicable in a run without
-``--release``). Excerpt in ``signoff_record.txt``, worst paths of each mode in
-``paths_record.txt``, main figures in ``signoff.csv``.
+``--release``). Excerpt in ``signoff_ninth.txt``, worst paths of each mode in
+``paths_ninth.txt``, main figures in ``signoff_ninth.csv`` (the ``signoff.csv`` that this run wrote).
 
 .. list-table::
    :header-rows: 1
