@@ -82,7 +82,10 @@ Sign-off
 The sign-off run read an empty pending list and ended **SIGNOFF PASS** (28 checks passed;
 frozen, antenna, rebuilt, levels, faults and record not applicable in a run without
 ``--release``). Excerpt in ``signoff_record.txt``, worst paths of each mode in
-``paths_record.txt``, main figures in ``signoff.csv``, layout picture ``final.png``.
+``paths_record.txt``, main figures in ``signoff.csv``, layout picture ``final.png``. The
+release bars, ``signoff run signoff/siit_pipe.toml --release`` on the same build with its own
+output folder, ended **SIGNOFF PASS** (29 checks; its ``record`` item compared the 19 recorded
+figures with ``signoff.csv`` and passed); excerpt in ``signoff_release.txt``.
 
 .. list-table::
    :header-rows: 1

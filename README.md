@@ -20,8 +20,9 @@ an empty build folder, routed once with 0 markers and no ECO, and its sign-off r
 **SIGNOFF PASS** (28 checks passed, an empty pending list; `runs/eleventh.rst`,
 `runs/signoff_record.txt`). The run was stopped once while it wrote the views and finished in
 the same build at commit f243c4b, which changes no RTL, flow, constraint or sign-off
-configuration (`runs/eleventh.rst`). The release bars (`signoff run --release`) on that
-build had not ended at this commit.
+configuration (`runs/eleventh.rst`). The release bars on that build (`signoff run
+--release`, which also compares the figures with `runs/signoff.csv`) ended with **SIGNOFF
+PASS** (29 checks; `runs/signoff_release.txt`).
 
 **Figures.** The layout figures below are the eleventh run's (RTL and flow of commit
 560362c), unless a row names another run. Bench figures are the sign-off run's and CI's on the
@@ -93,7 +94,7 @@ bars, in CI; the four-state reset simulation; constraints for the four modes; th
 synthesis to GDS with every mode repaired in the layout stages, the port registers balanced
 at the tree and the ECO stage kept for residue; the floorplan check in CI, which fails on
 plain flops and on a placed design without scan flops; the run of record of the current RTL
-(eleventh run) with SIGNOFF PASS and its hand-off views. No ECO script or metal patch was
+(eleventh run) with SIGNOFF PASS, its hand-off views and release bars. No ECO script or metal patch was
 made for the function mends: the new layout was built from synthesis.
 
 Open:
